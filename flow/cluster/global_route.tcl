@@ -16,7 +16,10 @@ stage_figures 5_global_route_first "overflow 0, [cluster_clock_figures]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -setup_margin 0
+set_dont_use $delay_cells
 join_regions
 detailed_placement
 check_placement

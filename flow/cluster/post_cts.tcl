@@ -43,7 +43,16 @@ join_regions
 # Setup at SS, then hold at both corners, padded 15 ps past zero on estimated wires as in the
 # partitions. Every new cell then joins the region that holds it.
 repair_timing -setup -setup_margin 10
+
+# HOLD DELAY CELLS
+# The fill ports' registers are clocked about 35 ps after the mean arrival at FF, where the top's
+# wire-heavy strip trees run slower than the partitions' own, so each of their 2,312 inputs needs
+# that much delay against the ports' minimum input delay of zero. A delay cell gives it in one
+# instance where buffers take three, so the HB cells are free for hold repair alone.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -setup_margin 0
+set_dont_use $delay_cells
 join_regions
 
 # DETAILED PLACEMENT
