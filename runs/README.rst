@@ -107,3 +107,21 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - not finished
      - die 195,540 um2
+   * - ``c05-hold-delay-cells``
+     - top
+     - GDS and views
+     - +93.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 29,864 cells (4,269 buffers, 7,924 delay cells)
+   * - ``c06-cluster-signoff-pass``
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +97.1 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 (396 of 1,980 windows)
+     - 222,973 cells over both levels, die 195,537 um2

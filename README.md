@@ -10,10 +10,11 @@ carries the parameter set to the partitions over a register ring.
 
 ![Routed cluster](runs/images/cluster_route.png)
 
-The partition is signed off: the sign-off command gives SIGNOFF PASS on its routed layout
-(run `p06-partition-signoff-pass`). The top is routed to GDS with the partitions merged,
-and its whole sign-off run is open, so **the cluster is not signed off**. Figures below come
-from layouts built at commit c27a14d; each names the run that made it (records in `runs/`).
+Both levels are signed off: the sign-off command gives SIGNOFF PASS on the routed partition
+(run `p06-partition-signoff-pass`) and on the routed top with the eight partitions merged
+(run `c06-cluster-signoff-pass`), and the project's own scripts pass on the same layouts.
+Figures below come from the layouts that `make` builds at commit 960684c; each names the
+run that made it (records in `runs/`).
 
 ## Targets
 
@@ -21,26 +22,27 @@ from layouts built at commit c27a14d; each names the run that made it (records i
 | --- | --- | --- | --- |
 | Setup at SS, partition, both modes | >= 0 | +84.9 ps (sign-off, extracted) | `p06-partition-signoff-pass` |
 | Hold, partition, every corner | >= 0 | +10.4 ps | `p06-partition-signoff-pass` |
-| Setup at SS, top (partitions by their views) | >= 0 | +101.3 ps routed; sign-off slack 45 of 45 | `c03-first-route` |
-| Hold at FF, top | >= 0 | +4.0 ps | `c03-first-route` |
-| Flat timing, both levels, both modes, SS and FF | >= 0 | setup +78.7 ps (func SS), hold +4.0 ps (func FF) | `make flat-timing` on `c03` |
-| Clock insertion, cluster port to any flop | <= 600 ps | 413.3 ps | `make clock-tree` on `c03` |
-| Clock skew, all 59,444 `core_clk` sinks | <= 100 ps | 51.1 ps | `make clock-tree` on `c03` |
-| SLVT share | <= 32% | 3.0% partition, 1.3% top, 2.8% cluster | `make targets` on `c03` |
+| Setup at SS, top (partitions by their views) | >= 0 | +97.1 ps (sign-off, extracted) | `c06-cluster-signoff-pass` |
+| Hold, top, every corner | >= 0 | +4.0 ps | `c06-cluster-signoff-pass` |
+| Flat timing, both levels, both modes, SS and FF | >= 0 | setup +78.7 ps (func SS), hold +7.6 ps (func FF) | `make flat-timing` on `c05`, `p06` |
+| Clock insertion, cluster port to any flop | <= 600 ps | 415.0 ps | `make clock-tree` on `c05` |
+| Clock skew, all 59,444 `core_clk` sinks | <= 100 ps | 47.4 ps | `make clock-tree` on `c05` |
+| SLVT share | <= 32% | 3.0% partition, 1.5% top, 2.9% cluster | `make targets` on `c05` |
 | Partition utilization | 53% | 53.2% | `make targets` on `p06` |
-| Plain channels | <= 12 um | 10.1 um | `make targets` on `c03` |
+| Plain channels | <= 12 um | 10.1 um | `make targets` on `c05` |
 | Static IR, top share at 1.0 x planned | <= 1.6% | 1.33% (VSS) | `c02-floorplan-ir` |
 | Static IR, partition share at 1.0 x | <= 0.8% | 0.77% planned power; sign-off ir passes at 14.0 mW | `c02-floorplan-ir`, `p06` |
-| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.30% (maps: [VDD](runs/images/flat_ir_VDD.png), [VSS](runs/images/flat_ir_VSS.png)) | `make flat-ir` on `c03` |
+| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.30% (maps: [VDD](runs/images/flat_ir_VDD.png), [VSS](runs/images/flat_ir_VSS.png)) | `make flat-ir` on `c05` |
 | Lane latency, SRAM read to last beat | <= 36 cycles | 31 | `make lane-latency` |
 | Row-order address match | 1 cycle | 1 cycle (bench assertion) | `test=row_order` |
 | Throughput, `lane_row_cycles` | 1,024 | 1,024 | `test=workload` |
-| Router violations, DRC | 0 | 0 and 0 (partition), 0 router (top) | `p06`, `c03` |
-| Peak power, cluster | | 116.4 mW, activity of `test=workload` (13.97 mW a partition; SRAMs at their Liberty energy, an estimate) | top sign-off run, `p06` |
+| Router violations, DRC | 0 | 0 and 0 at both levels | `p06`, `c06` |
+| Peak power, cluster | | 115.8 mW, activity of `test=workload` (13.97 mW a partition; SRAMs at their Liberty energy, an estimate) | `c06`, `p06` |
 
-Size. The requirements estimate about 223,000 instances for the cluster. At `LANES` = 1 the
-layouts hold 269,504 (eight partitions of 29,352 cells plus taps, and a top of 34,624 cells
-with 16,953 buffers), mostly from scan, taps and hold buffers (`p01`, `c01`, `c03`).
+Size. The requirements estimate about 223,000 instances for the cluster. Sign-off counts
+222,973 cells over both levels (`c06`). With taps and end caps the layouts hold 264,744
+instances: eight partitions of 29,360 and a top of 29,864, of which 7,924 are hold delay
+cells on the fill ports (`c05`).
 
 ## What is closed and what is open
 
@@ -51,19 +53,22 @@ Closed:
   their wrappers.
 - Testbench of twelve runs, all passing on the RTL, with coverage and mutants passing.
 - The partition from RTL to GDS and views, signed off.
-- The top routed to GDS with a clock tree within the insertion and skew targets.
+- The top from synthesis to GDS and views, signed off, with a clock tree within the
+  insertion and skew targets.
+- Flat timing, clock tree, flat IR and the floorplan targets over both levels, by the
+  project's own scripts.
 
 Open:
-- A whole sign-off run of the top that gives SIGNOFF PASS. The first one (`c04`) passed
-  every check that finished except structure and crossings. Both were fixed in the
-  configuration and pass on a rerun, and its drc had not finished when these figures were
-  taken.
-- About 17,000 buffers in the top, most of them hold buffers on scan paths, since the top's
-  chains were not reordered by clock leaf as the partition's were.
+- The fill ports' registers are clocked about 35 ps after the mean arrival at FF, because
+  the top's strip trees are mostly wire and scale less with the corner than the
+  partitions' trees. Each of the 2,312 fill inputs therefore carries a hold delay cell or
+  two (`c05`). Clocking those registers nearer the mean has not been tried.
+- Hold at the top is met by 4.0 ps at sign-off, against 7.6 ps in the flow's own
+  extraction; the margin is thin.
 - One surviving mutant (a clock-gate enable of a write-back slot) cannot change any output;
   it is listed in the bench record, not answered by a test.
-- DRC ran on sampled windows (47 of 231 per seed, three seeds); the SRAM is an abstract
-  with its pins only.
+- DRC ran on sampled windows: 47 of 231 a seed over three seeds at the partition, and 396
+  of 1,980 at the top. The SRAM is an abstract with its pins only.
 
 ## Use
 
