@@ -77,6 +77,8 @@ The cluster has 72 chains. Bits 8p to 8p+7 of ``scan_in`` and ``scan_out`` are t
 ``u_part{p}``, seven on ``core_clk`` and one on ``ring_clk``. Bits 64 to 71 are the top's own
 chains, 64 to 70 on ``core_clk`` and 71 on ``ring_clk``. The flops of the scan chains are
 ASAP7 scan flops with an inverting output, so a chain inverts the data once for each flop.
+A partition's core_clk chains hold 971 or 972 flops and its ring_clk chain 234. The top's
+chains hold 705 or 706 flops, and its ring_clk chain 725.
 The reset synchronizers and the first stages of the clock domain synchronizers are not on
 any chain.
 
@@ -84,6 +86,7 @@ Power
 -----
 
 The sign-off power of one partition on the sustained workload (all lanes busy on dense
-random gradients) is 14.1 mW, with the SRAMs at their Liberty energy, which is an
-estimate since the macros are uncharacterized. The grid was sized for 30 mW a partition
+random gradients) is 14.0 mW, and that of the cluster 115.8 mW (runs ``p06`` and ``c06``),
+with the SRAMs at their Liberty energy, which is an estimate since the macros are
+uncharacterized. The grid was sized for 30 mW a partition
 and 260 mW for the cluster.

@@ -16,4 +16,5 @@ signoff-cluster: cluster signoff-partition
 own-checks: partition cluster
 	$(MAKE) lane-latency lane-latency-bad reset-x reset-x-bad
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=build/opu_partition/final/opu_partition.def
+	$(MAKE) scan-shift-cluster scan-shift-cluster-bad
 	$(MAKE) levels levels-bad

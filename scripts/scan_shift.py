@@ -52,10 +52,12 @@ SEQUENTIAL = [
     (r"^DFFLQN", "QN", "always @(negedge CLK) QN <= ~D;"),
     (r"^DFFHQx", "Q", "always @(posedge CLK) Q <= D;"),
     (r"^DFFLQx", "Q", "always @(negedge CLK) Q <= D;"),
+    (r"^DFFASRHQN", "QN", "always @(posedge CLK or negedge RESETN or negedge SETN)\n"
+                          "    if (!RESETN) QN <= 1'b1; else if (!SETN) QN <= 1'b0; else QN <= ~D;"),
     (r"^ICG", "", "reg enable;\n  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;\n"
                   "  assign GCLK = CLK & enable;"),
 ]
-UNMODELLED = re.compile(r"^(DHL|DLL|DFFASR)")
+UNMODELLED = re.compile(r"^(DHL|DLL)")
 
 
 def cell_models(needed, reference):

@@ -34,6 +34,7 @@ run that made it (records in `runs/`).
 | Static IR, partition share at 1.0 x | <= 0.8% | 0.77% planned power; sign-off ir passes at 14.0 mW | `c02-floorplan-ir`, `p06` |
 | Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.30% (maps: [VDD](runs/images/flat_ir_VDD.png), [VSS](runs/images/flat_ir_VSS.png)) | `make flat-ir` on `c05` |
 | Lane latency, SRAM read to last beat | <= 36 cycles | 31 | `make lane-latency` |
+| Scan shift, every chain of both levels | no error | 72 of 72 chains of the cluster, 61,954 flops | `make scan-shift-cluster` on `c05`, `p06` |
 | Row-order address match | 1 cycle | 1 cycle (bench assertion) | `test=row_order` |
 | Throughput, `lane_row_cycles` | 1,024 | 1,024 | `test=workload` |
 | Router violations, DRC | 0 | 0 and 0 at both levels | `p06`, `c06` |
