@@ -56,7 +56,8 @@ The project's own scripts ran on the same layouts:
      - VDD 1.60%, VSS 1.30% at 1.25 times 115.8 mW
 
 Not judged here. Sign-off times the top by the partition's views; flat timing over both
-levels is the project's own script. DRC ran on a fifth of the die's windows; a second draw
-of windows (``--seed 2``) is recorded in the run table. The SRAM is drawn as an abstract with
+levels is the project's own script. DRC ran on a fifth of the die's windows. A second draw
+(``signoff run --only drc --seed 2``, which is no sign-off run) also passed on 396 windows,
+with 361,824 markers in the 16 rules that stock blocks break too. The SRAM is drawn as an abstract with
 its pins only. One mutant survives, since it can never change an output (a clock-gate
 enable of a write-back slot).

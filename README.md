@@ -41,9 +41,9 @@ run that made it (records in `runs/`).
 | Peak power, cluster | | 115.8 mW, activity of `test=workload` (13.97 mW a partition; SRAMs at their Liberty energy, an estimate) | `c06`, `p06` |
 
 Size. The requirements estimate about 223,000 instances for the cluster. Sign-off counts
-222,973 cells over both levels (`c06`). With taps and end caps the layouts hold 264,744
-instances: eight partitions of 29,360 and a top of 29,864, of which 7,924 are hold delay
-cells on the fill ports (`c05`).
+222,973 cells over both levels (`c06`). `make targets` counts 264,744 placed instances,
+taps included: eight partitions of 29,360 and a top of 29,864, of which 7,924 are hold
+delay cells on the fill ports (`c05`).
 
 ## What is closed and what is open
 
@@ -56,8 +56,8 @@ Closed:
 - The partition from RTL to GDS and views, signed off.
 - The top from synthesis to GDS and views, signed off, with a clock tree within the
   insertion and skew targets.
-- Flat timing, clock tree, flat IR and the floorplan targets over both levels, by the
-  project's own scripts.
+- Flat timing, clock tree, flat IR, scan shift through all 72 chains and the floorplan
+  targets over both levels, by the project's own scripts.
 
 Open:
 - The fill ports' registers are clocked about 35 ps after the mean arrival at FF, because
@@ -69,7 +69,7 @@ Open:
 - One surviving mutant (a clock-gate enable of a write-back slot) cannot change any output;
   it is listed in the bench record, not answered by a test.
 - DRC ran on sampled windows: 47 of 231 a seed over three seeds at the partition, and 396
-  of 1,980 at the top. The SRAM is an abstract with its pins only.
+  of 1,980 a seed over two seeds at the top. The SRAM is an abstract with its pins only.
 
 ## Use
 
