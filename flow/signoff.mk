@@ -4,14 +4,16 @@
 .PHONY: signoff signoff-partition signoff-cluster own-checks
 
 SIGNOFF_OUT := build/signoff
+# For example --record, or --release for the release bars.
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-partition signoff-cluster own-checks
 
 signoff-partition: partition
-	signoff run signoff/opu_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/opu_partition
+	signoff run signoff/opu_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_partition
 
 signoff-cluster: cluster signoff-partition
-	signoff run signoff/opu_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/opu_cluster
+	signoff run signoff/opu_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_cluster
 
 own-checks: partition cluster
 	$(MAKE) lane-latency lane-latency-bad reset-x reset-x-bad
