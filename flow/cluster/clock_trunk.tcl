@@ -107,6 +107,7 @@ foreach half {west east} {
         set pair_net [trunk_buffer clk_strips[join $strips _] $medium [list $channel_x $pair_y] $loads]
         lappend pair_nets $pair_net
         foreach strip $strips {
+            set strip_feed_net(strip$strip) $feed_net
             set tap_net [trunk_buffer clk_strip$strip $medium [sink_centre strip$strip] $sinks(strip$strip)]
             lappend tap_nets $tap_net
             set tap_inst(strip$strip) [[$tap_net getFirstOutput] getInst]

@@ -25,6 +25,39 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUF
     -max_skew 30 -max_slew 60 -apply_ndr none
 report_cts -out_file $reports/3_cts.txt
 regions_back $saved_regions
+
+# FILL PORT BRANCHES
+# A fill input's hold check runs from the reference register's early arrival to its port register's
+# late arrival, and the 5% derates on the clock path that the two share are not given back for a
+# port, as they are between two registers: about 30 ps at FF on top of the port register's own
+# offset from the mean. Each fill slice's 289 port registers (288 behind its clock gate, and
+# part_valid) therefore hang on two branches of their own, taken from the strip's feed net in the
+# channel ahead of the strip pair, and are balanced below to fill_port_lead ahead of the strip
+# flops. The hold slack so gained comes out of the paths from these registers into the
+# partitions, which have more.
+set fill_port_lead 55.0
+set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+proc fill_port_branch {name pin source} {
+    set inst [$pin getInst]
+    set branch [odb::dbInst_create $::block $::branch_master $name]
+    set branch_net [odb::dbNet_create $::block ${name}_net]
+    $branch_net setSigType CLOCK
+    $pin disconnect
+    $pin connect $branch_net
+    [$branch findITerm Y] connect $branch_net
+    [$branch findITerm A] connect $source
+    $branch setLocation {*}[$inst getLocation]
+    $branch setPlacementStatus PLACED
+    return $branch
+}
+for {set strip 0} {$strip < 8} {incr strip} {
+    set source $strip_feed_net(strip$strip)
+    set gate [$block findInst u_fill_slice$strip.u_cg_beat.u_icg]
+    set tap_inst(fill_port$strip) [fill_port_branch clk_fill_port$strip [$gate findITerm CLK] $source]
+    set valid [$block findInst "u_fill_slice$strip.part_valid\$_SDFF_PP0_"]
+    set tap_inst(fill_valid$strip) [fill_port_branch clk_fill_valid$strip [$valid findITerm CLK] $source]
+}
+join_regions
 detailed_placement
 check_placement
 
@@ -62,6 +95,11 @@ proc tap_arrivals {} {
         }
         set region [$inst getRegion]
         set group [expr {$region eq "NULL" ? "spine" : [$region getName]}]
+        if {[regexp {^u_fill_slice(\d)\.part_(data|row|operand|beat)} [$inst getName] -> strip]} {
+            set group fill_port$strip
+        } elseif {[regexp {^u_fill_slice(\d)\.part_valid} [$inst getName] -> strip]} {
+            set group fill_valid$strip
+        }
         set arrival [pin_clock_arrival $pin $::slow]
         if {$arrival ne ""} {
             dict lappend groups $group $arrival
@@ -73,7 +111,7 @@ proc tap_arrivals {} {
 # Each tap that comes early gets delay buffers before it, one at a time, until its flops are
 # within 10 ps of the target.
 set delay_cell BUFx2_ASAP7_75t_L
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
     set pins {}
     foreach pin [get_pins u_part*/core_clk] {
@@ -82,9 +120,10 @@ for {set round 0} {$round < 6} {incr round} {
     set target [expr {[mean $pins] + $partition_insertion}]
     set added 0
     dict for {group arrivals} [tap_arrivals] {
-        set early [expr {$target - [mean $arrivals]}]
+        set group_target [expr {[string match fill_* $group] ? $target - $fill_port_lead : $target}]
+        set early [expr {$group_target - [mean $arrivals]}]
         puts [format "round %d: %s flops at %.1f ps (%.1f to %.1f), target %.1f ps" $round $group \
-            [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+            [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $group_target]
         if {$early < 10.0 || ![info exists tap_inst($group)]} {
             continue
         }
@@ -108,7 +147,7 @@ foreach net [concat $trunk_nets $tap_nets] {
     lappend kept [[[$net getFirstOutput] getInst] getName]
 }
 foreach inst [$block getInsts] {
-    if {[string match clk_delay_* [$inst getName]]} {
+    if {[string match clk_delay_* [$inst getName]] || [string match clk_fill_* [$inst getName]]} {
         lappend kept [$inst getName]
     }
 }

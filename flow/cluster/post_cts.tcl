@@ -1,5 +1,90 @@
 source flow/cluster/corners.tcl
 open_cluster $out/3_cts.odb 1
+
+# SCAN CHAINS BY CLOCK LEAF
+# As in the partitions: the stitch linked neighbours by place, which often hang on different
+# leaves, and the fill port registers now hang on branches of their own. Each chain runs leaf
+# after leaf, on the same clocks, ports and lengths.
+# Placement repair buffered some long links; those buffers go first, so that each link is a
+# plain QN to SI net again, and repair_design buffers the new links.
+proc leads_to_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            return 1
+        }
+        if {[regexp {^output\d+$} [$inst getName]]} {
+            foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return 1
+                }
+            }
+        }
+        if {$depth < 8 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+            if {[leads_to_scan_input [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set link_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set pending [list [[$inst findITerm QN] getNet]]
+    } elseif {[regexp {^input\d+$} [$inst getName]] \
+            && [string match scan_in* [[[$inst findITerm A] getNet] getName]]} {
+        set pending [list [[$inst findITerm Y] getNet]]
+    } else {
+        continue
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$load getMaster] getName]] \
+                    && ![$load isDoNotTouch] && ![regexp {^(input|output)\d+$} [$load getName]]} {
+                set next_net [[$load findITerm Y] getNet]
+                if {[leads_to_scan_input $next_net 0]} {
+                    lappend link_buffers [$load getName]
+                    lappend pending $next_net
+                }
+            }
+        }
+    }
+}
+set link_buffers [lsort -unique $link_buffers]
+puts "Buffers on scan links taken out: [llength $link_buffers]"
+if {[llength $link_buffers]} {
+    remove_buffers {*}$link_buffers
+}
+set chain_clocks {core_clk {64 65 66 67 68 69 70} ring_clk {71}}
+set chain_limit 2000
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design
+join_regions
+
+# FILL PORT BUFFERS AS DELAY CELLS
+# The fill inputs still miss hold at FF by about 10 ps before repair, and their setup has over
+# 200 ps to spare at SS. Their port buffers become HB4 delay cells, which stay buffers, so that
+# most of the hold comes without a further cell.
+set port_delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set swapped 0
+foreach port [get_ports {fill*_valid fill*_data[*] fill*_row[*] fill*_operand[*] fill*_beat[*]}] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster $port_delay_cell
+            incr swapped
+        }
+    }
+}
+puts "Fill port buffers made delay cells: $swapped"
 estimate_parasitics -placement
 
 # TEST_MODE REPEATERS
