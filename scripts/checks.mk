@@ -1,6 +1,6 @@
 .PHONY: lane-latency lane-latency-bad reset-x reset-x-bad \
 	scan-shift scan-shift-bad scan-shift-small scan-shift-small-bad \
-	scan-shift-cluster scan-shift-cluster-bad
+	scan-shift-cluster scan-shift-cluster-bad scan-shift-missing-log
 
 CHECKS_BUILD ?= build/checks
 SIM4 ?= tools/sim4.sh
@@ -26,16 +26,22 @@ reset-x-bad:
 	done
 
 # SCAN SHIFT
-# The netlist may be a DEF, which OpenROAD turns into Verilog first. The expected lengths are
-# those that the stitch reported, when its log is there.
+# The netlist may be a DEF, which OpenROAD turns into Verilog first. The expected lengths come
+# from the newest of the reorder and stitch logs that lists every chain, since the reorder keeps
+# them. SCAN_EXPECT, where given, replaces the logs.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+comma_list = $(subst $(space),$(comma),$(strip $(1)))
+
 SCAN_NETLIST ?= build/opu_partition/place.def
 SCAN_TOP ?= opu_partition
 SCAN_CHAINS ?= 8
 SCAN_CLOCKS ?= core_clk=0-6 ring_clk=7
-SCAN_STITCH_LOG ?= build/opu_partition/logs/scan_stitch.log
-SCAN_EXPECT ?= $(shell sed -n 's/^Scan chain [0-9]* on [a-z_]* *\([0-9]*\) flops$$/\1/p' $(SCAN_STITCH_LOG) 2>/dev/null | paste -sd, -)
+SCAN_STITCH_LOGS ?= build/opu_partition/logs/scan_reorder.log build/opu_partition/logs/scan_stitch.log
+SCAN_EXPECT ?=
 SCAN_ARGS = --top $(SCAN_TOP) --chains $(SCAN_CHAINS) $(SCAN_CLOCKS:%=--clock %) \
-	$(if $(SCAN_EXPECT),--expect $(SCAN_EXPECT))
+	$(if $(SCAN_EXPECT),--expect $(SCAN_EXPECT),--expect-log $(call comma_list,$(SCAN_STITCH_LOGS)))
 SCAN_BROKEN := $(CHECKS_BUILD)/scan_shift_bad/broken$(suffix $(SCAN_NETLIST))
 
 scan-shift:
@@ -48,16 +54,16 @@ scan-shift-bad:
 		echo "the scan check passed a broken chain"; exit 1; fi
 
 # The whole cluster: the top's netlist with the partition's, and its 72 chains, eight of each
-# partition and then the top's own. Expected lengths come from the stitch logs of both levels.
+# partition and then the top's own, which its logs number 64 to 71.
 SCAN_CLUSTER_NETLISTS ?= build/opu_cluster/views/opu_cluster.v build/opu_partition/views/opu_partition.v
-SCAN_CLUSTER_STITCH_LOGS ?= build/opu_partition/logs/scan_stitch.log build/opu_cluster/logs/place.log
-scan_lengths = $(shell sed -n 's/^Scan chain [0-9]* on [a-z_]* *\([0-9]*\) flops$$/\1/p' $(1) 2>/dev/null | paste -sd, -)
-SCAN_PARTITION_LENGTHS = $(call scan_lengths,$(word 1,$(SCAN_CLUSTER_STITCH_LOGS)))
-SCAN_TOP_LENGTHS = $(call scan_lengths,$(word 2,$(SCAN_CLUSTER_STITCH_LOGS)))
+SCAN_CLUSTER_PARTITION_LOGS ?= $(SCAN_STITCH_LOGS)
+SCAN_CLUSTER_TOP_LOGS ?= build/opu_cluster/logs/post_cts.log build/opu_cluster/logs/place.log
+SCAN_CLUSTER_PARTITION_CHAINS = 0-7 8-15 16-23 24-31 32-39 40-47 48-55 56-63
 SCAN_CLUSTER_ARGS = --top opu_cluster --chains 72 \
 	--clock core_clk=0-6,8-14,16-22,24-30,32-38,40-46,48-54,56-62,64-70 \
 	--clock ring_clk=7,15,23,31,39,47,55,63,71 \
-	--expect $(subst $(eval) ,,$(foreach p,0 1 2 3 4 5 6 7,$(SCAN_PARTITION_LENGTHS),))$(SCAN_TOP_LENGTHS)
+	$(foreach chains,$(SCAN_CLUSTER_PARTITION_CHAINS),--expect-log $(chains)=$(call comma_list,$(SCAN_CLUSTER_PARTITION_LOGS))) \
+	--expect-log 64-71=$(call comma_list,$(SCAN_CLUSTER_TOP_LOGS))
 SCAN_CLUSTER_BROKEN := $(CHECKS_BUILD)/scan_shift_cluster_bad/opu_cluster.v
 
 scan-shift-cluster:
@@ -70,6 +76,27 @@ scan-shift-cluster-bad:
 	@if scripts/scan_shift.py --netlist $(SCAN_CLUSTER_BROKEN) $(addprefix --netlist ,$(wordlist 2,9,$(SCAN_CLUSTER_NETLISTS))) \
 		$(SCAN_CLUSTER_ARGS) --out $(CHECKS_BUILD)/scan_shift_cluster_bad; then \
 		echo "the scan check passed a broken chain in the top"; exit 1; fi
+
+# Logs that must not give lengths: none at all, one chain line left out, and one line cut short,
+# and the top's logs missing from the cluster. Each run must stop with its own message before
+# anything is built.
+SCAN_LOGS_BAD = $(CHECKS_BUILD)/scan_shift_logs
+SCAN_LOG_CASES = missing:$(SCAN_LOGS_BAD)/absent.log:missing short:tests/cases/scan_log_short.log:lists \
+	unparsed:tests/cases/scan_log_unparsed.log:understood
+
+scan-shift-missing-log:
+	@mkdir -p $(SCAN_LOGS_BAD)
+	@for case in $(SCAN_LOG_CASES); do \
+		name=$${case%%:*}; rest=$${case#*:}; log=$${rest%:*}; word=$${rest##*:}; \
+		if $(MAKE) --no-print-directory scan-shift SCAN_STITCH_LOGS=$$log SCAN_EXPECT= \
+			CHECKS_BUILD=$(SCAN_LOGS_BAD)/$$name > $(SCAN_LOGS_BAD)/$$name.log 2>&1; then \
+			echo "the scan check ran with the $$name log $$log"; exit 1; fi; \
+		grep "^FAIL scan shift: .*$$word" $(SCAN_LOGS_BAD)/$$name.log || exit 1; \
+	done
+	@if $(MAKE) --no-print-directory scan-shift-cluster SCAN_CLUSTER_TOP_LOGS=$(SCAN_LOGS_BAD)/absent.log \
+		CHECKS_BUILD=$(SCAN_LOGS_BAD)/cluster > $(SCAN_LOGS_BAD)/cluster.log 2>&1; then \
+		echo "the cluster scan check ran without the top's logs"; exit 1; fi
+	@grep '^FAIL scan shift: .*missing' $(SCAN_LOGS_BAD)/cluster.log
 
 # Hand-made netlist of three chains, with buffered, gated and inverted links.
 SCAN_SMALL_ARGS = --top scan_small --chains 3 --clock core_clk=0-1 --clock ring_clk=2 --expect 3,4,2

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Static IR drop of the flat cluster, from the bumps through the top grid and every partition's grid:
-
-    scripts/flat_ir.py [--top DEF] [--partition DEF] [--bumps FILE] [--out DIR]
-
-The partition's cells and supply wires are copied into the top's DEF at each copy's place, and the
-flat database is analysed per rail in OpenROAD.
-"""
 import argparse
 import json
 import os
@@ -30,6 +23,8 @@ PLANNED_CLUSTER_W = 0.260
 BUMP_PITCH = 50.0
 PAD_WIDTH = 16.0
 RAILS = ("VDD", "VSS")
+SRAM = "fakeram_256x64"
+SRAM_ACCESS_W = 2.0e-3  # per macro at one access per cycle, an estimate for uncharacterized macros
 UNPOWERED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # Orientation of a cell placed inside a partition that stands in the given orientation
@@ -207,7 +202,7 @@ def assign_power(cells, top_cells, masters, sizes, copies, signoff):
             power[flat_name] = partition_power.get(plain(name), 0.0)
         for name in top_cells:
             power[name] = top_power.get(plain(name), 0.0)
-        return power, f"the workload's sign-off power ({partition_table}, {top_table})"
+        return power, f"the workload's sign-off power ({partition_table}, {top_table})", False
 
     # Planned power, spread over each level's cells by area
     area = lambda master: sizes[master][0] * sizes[master][1] if master in sizes and not UNPOWERED.match(master) else 0.0
@@ -223,7 +218,53 @@ def assign_power(cells, top_cells, masters, sizes, copies, signoff):
     for name in top_cells:
         power[name] = top_share * area(masters[name]) / total if total else 0.0
     return power, (f"ESTIMATE, the planned {PLANNED_PARTITION_W * 1e3:.0f} mW a partition and"
-                   f" {PLANNED_CLUSTER_W * 1e3:.0f} mW for the cluster, spread by cell area")
+                   f" {PLANNED_CLUSTER_W * 1e3:.0f} mW for the cluster, spread by cell area"), True
+
+
+def read_activity(path):
+    """Toggles per second and share of time high, by pin name."""
+    activity = {}
+    with open(path) as table:
+        for line in table:
+            match = re.match(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}', line)
+            if match:
+                activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    return activity
+
+
+def sram_floor(power, cells, masters, signoff, estimated):
+    """Raises each SRAM to the access power that the workload asks of it, and returns its rows.
+
+    An access needs a rising clock edge with ce_in high, so accesses per cycle are at most the
+    share of time that ce_in is high and at most the clock's rising edges per core cycle; the
+    smaller of the two is taken. Without a workload every SRAM is taken at one access per cycle."""
+    plain = lambda name: name.replace("\\", "")
+    activities = {}
+    rows = {}
+    for flat_name in sorted(name for name in power if masters.get(name) == SRAM):
+        level, name = ("opu_partition", cells[flat_name][1]) if flat_name in cells else ("opu_cluster", flat_name)
+        if estimated:
+            rate = 1.0
+        else:
+            if level not in activities:
+                path = f"{signoff}/{level}/activity/activity.tcl"
+                if not os.path.isfile(path):
+                    raise SystemExit(f"FAIL flat IR: {path} is missing, so the SRAMs' access rates are unknown")
+                activities[level] = (path, read_activity(path))
+            path, activity = activities[level]
+            pins = {pin: activity.get(f"{plain(name)}.{pin}") for pin in ("ce_in", "clk")}
+            if None in pins.values() or "core_clk" not in activity:
+                raise SystemExit(f"FAIL flat IR: {path} has no activity for core_clk, {plain(name)}.ce_in or .clk")
+            cycles = activity["core_clk"][0] / 2
+            rate = min(pins["ce_in"][1], pins["clk"][0] / 2 / cycles)
+        floor = SRAM_ACCESS_W * rate
+        table = power[flat_name]
+        power[flat_name] = max(table, floor)
+        key = (level, plain(name))
+        rows.setdefault(key, [rate, floor, table, power[flat_name], 0])[4] += 1
+        if rows[key][:4] != [rate, floor, table, power[flat_name]]:
+            raise SystemExit(f"FAIL flat IR: the copies of {plain(name)} were given different power")
+    return rows
 
 
 def bumps(path, die):
@@ -262,48 +303,151 @@ def colour(fraction):
     return list(stops[-1][1])
 
 
-def ir_map(csv_path, png_path, rail, die, scale_mv):
-    """Drop at each cell's supply pin, worst per pixel of 1 um, with a scale bar on the right
-    from 0 (bottom) to the limit (top); pixels over the limit are white."""
-    step = 1.0
-    width, height = int((die[2] - die[0]) / step) + 1, int((die[3] - die[1]) / step) + 1
-    bar = 24
-    full = width + bar
-    worst = [None] * (width * height)
+# GLYPHS
+# Five by seven pixels, a row at a time, for the labels of the maps.
+GLYPHS = {
+    "0": ".###. #...# #..## #.#.# ##..# #...# .###.",
+    "1": "..#.. .##.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "2": ".###. #...# ....# ...#. ..#.. .#... #####",
+    "3": "##### ...#. ..#.. ...#. ....# #...# .###.",
+    "4": "...#. ..##. .#.#. #..#. ##### ...#. ...#.",
+    "5": "##### #.... ####. ....# ....# #...# .###.",
+    "6": "..##. .#... #.... ####. #...# #...# .###.",
+    "7": "##### ....# ...#. ..#.. .#... .#... .#...",
+    "8": ".###. #...# #...# .###. #...# #...# .###.",
+    "9": ".###. #...# #...# .#### ....# ...#. .##..",
+    ".": "..... ..... ..... ..... ..... .##.. .##..",
+    "%": "##... ##..# ...#. ..#.. .#... #..## ...##",
+    " ": "..... ..... ..... ..... ..... ..... .....",
+    ">": ".#... ..#.. ...#. ....# ...#. ..#.. .#...",
+    "V": "#...# #...# #...# #...# .#.#. .#.#. ..#..",
+    "D": "###.. #..#. #...# #...# #...# #..#. ###..",
+    "S": ".#### #.... #.... .###. ....# ....# ####.",
+    "a": "..... ..... .###. ....# .#### #...# .####",
+    "c": "..... ..... .###. #.... #.... #...# .###.",
+    "d": "....# ....# .##.# #..## #...# #...# .####",
+    "e": "..... ..... .###. #...# ##### #.... .###.",
+    "f": "..##. .#..# .#... ###.. .#... .#... .#...",
+    "l": ".##.. ..#.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "m": "..... ..... ##.#. #.#.# #.#.# #...# #...#",
+    "n": "..... ..... #.##. ##..# #...# #...# #...#",
+    "o": "..... ..... .###. #...# #...# #...# .###.",
+    "p": "..... ..... ####. #...# ####. #.... #....",
+    "r": "..... ..... #.##. ##..# #.... #.... #....",
+    "s": "..... ..... .#### #.... .###. ....# ####.",
+    "t": ".#... .#... ###.. .#... .#... .#..# ..##.",
+    "w": "..... ..... #...# #...# #.#.# #.#.# .#.#.",
+}
+
+
+class Canvas:
+    def __init__(self, width, height, background):
+        self.width, self.height = width, height
+        self.pixels = bytearray(bytes(background) * (width * height))
+
+    def box(self, x, y, width, height, rgb):
+        for row in range(max(y, 0), min(y + height, self.height)):
+            first, last = max(x, 0), min(x + width, self.width)
+            if last > first:
+                self.pixels[(row * self.width + first) * 3:(row * self.width + last) * 3] = bytes(rgb) * (last - first)
+
+    def text(self, x, y, text, rgb, size=2):
+        for char in text:
+            glyph = GLYPHS[char].replace(" ", "")
+            for index, bit in enumerate(glyph):
+                if bit == "#":
+                    self.box(x + index % 5 * size, y + index // 5 * size, size, size, rgb)
+            x += 6 * size
+
+    def ring(self, x, y, radius, thickness, rgb):
+        for row in range(-radius, radius + 1):
+            for column in range(-radius, radius + 1):
+                if (radius - thickness) ** 2 <= row * row + column * column <= radius * radius:
+                    self.box(x + column, y + row, 1, 1, rgb)
+
+
+def read_drops(csv_path, rail, die):
+    """Drop at each cell's supply pin in mV: the worst per region and per um square, and the worst
+    point of all."""
+    width, height = int(die[2] - die[0]) + 1, int(die[3] - die[1]) + 1
+    grid = [None] * (width * height)
+    regions = {}
+    worst = (-1.0, 0.0, 0.0, "")
     with open(csv_path) as table:
         next(table)
         for line in table:
             fields = line.rstrip().split(",")
             x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
             drop = (SUPPLY - volts if rail == "VDD" else volts) * 1e3
-            index = (height - 1 - int((y - die[1]) / step)) * width + int((x - die[0]) / step)
-            if 0 <= index < len(worst) and (worst[index] is None or drop > worst[index]):
-                worst[index] = drop
-    # Each um is drawn as two pixels square
-    lines = []
+            region = fields[0].split("/")[0] if "/" in fields[0] else "top"
+            regions[region] = max(regions.get(region, 0.0), drop)
+            if drop > worst[0]:
+                worst = (drop, x, y, fields[0])
+            index = (height - 1 - int(y - die[1])) * width + int(x - die[0])
+            if 0 <= index < len(grid) and (grid[index] is None or drop > grid[index]):
+                grid[index] = drop
+    return {"grid": grid, "width": width, "height": height, "regions": regions, "worst": worst}
+
+
+def ir_map(png_path, rail, die, drops, limit_mv):
+    """Worst drop per um square, two pixels a side, from blue at 0 to red at the limit, white over
+    it and grey where no supply pin lies. The scale on the right is in mV and in percent of the
+    supply, and a magenta ring marks the worst point."""
+    width, height, grid = drops["width"], drops["height"], drops["grid"]
+    panel = 240
+    canvas = Canvas(2 * width + panel, max(2 * height, 560), (255, 255, 255))
     for row in range(height):
-        line = bytearray()
-        for column in range(full):
-            if column >= width + 4:
-                rgb = colour((height - 1 - row) / (height - 1))
-            elif column >= width:
-                rgb = (255, 255, 255)
-            else:
-                drop = worst[row * width + column]
-                rgb = (40, 40, 40) if drop is None else (255, 255, 255) if drop > scale_mv else colour(drop / scale_mv)
-            line += bytes(rgb) * 2
-        lines += [line, line]
-    write_png(png_path, b"".join(lines), 2 * full, 2 * height)
+        for column in range(width):
+            drop = grid[row * width + column]
+            rgb = (40, 40, 40) if drop is None else (255, 255, 255) if drop > limit_mv else colour(drop / limit_mv)
+            canvas.box(2 * column, 2 * row, 2, 2, rgb)
+
+    # SCALE
+    left = 2 * width + 12
+    canvas.text(left, 8, f"{rail} drop", (0, 0, 0))
+    canvas.text(left, 30, f"% of {SUPPLY} V", (0, 0, 0))
+    top, bottom = 64, canvas.height - 190
+    for row in range(top, bottom + 1):
+        canvas.box(left, row, 24, 1, colour((bottom - row) / (bottom - top)))
+    steps = round(LIMIT_PCT / 0.5)
+    for step in range(steps + 1):
+        percent = LIMIT_PCT * step / steps
+        row = round(bottom - (bottom - top) * step / steps)
+        canvas.box(left + 24, row, 8, 2, (0, 0, 0))
+        canvas.text(left + 36, row - 7, f"{percent / 100 * SUPPLY * 1e3:4.1f} mV {percent:.1f}%", (0, 0, 0))
+
+    # KEY AND WORST POINT
+    canvas.box(left, bottom + 20, 24, 16, (0, 0, 0))
+    canvas.box(left + 2, bottom + 22, 20, 12, (255, 255, 255))
+    canvas.text(left + 36, bottom + 21, f"> {LIMIT_PCT:.0f}%", (0, 0, 0))
+    canvas.box(left, bottom + 46, 24, 16, (40, 40, 40))
+    canvas.text(left + 36, bottom + 47, "no sample", (0, 0, 0))
+    drop, x, y, _ = drops["worst"]
+    marker = (255, 0, 255)
+    canvas.ring(left + 12, bottom + 82, 10, 3, marker)
+    canvas.text(left + 36, bottom + 75, "worst", (0, 0, 0))
+    canvas.text(left, bottom + 104, f"{drop:.2f} mV", (0, 0, 0))
+    canvas.text(left, bottom + 126, f"{100 * drop / 1e3 / SUPPLY:.2f}%", (0, 0, 0))
+    centre_x, centre_y = 2 * int(x - die[0]) + 1, 2 * (height - 1 - int(y - die[1])) + 1
+    canvas.ring(centre_x, centre_y, 14, 4, marker)
+    canvas.box(centre_x - 1, centre_y - 1, 3, 3, marker)
+    write_png(png_path, canvas.pixels, canvas.width, canvas.height)
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--top", default="build/opu_cluster/final/opu_cluster.def")
-    parser.add_argument("--partition", default="build/opu_partition/final/opu_partition.def")
-    parser.add_argument("--bumps", default="build/opu_cluster/bumps.txt", help="NET X Y a line, in um")
-    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs, for their power")
-    parser.add_argument("--out", default="build/levels/flat_ir")
-    parser.add_argument("--router", default=os.environ.get("ROUTER", "openroad -threads 4 -no_splash -exit"))
+    parser = argparse.ArgumentParser(
+        description="Static IR drop of the flat cluster, from the bumps through the top grid and every "
+                    "partition's grid. The partition's cells and supply wires are copied into the top's "
+                    "DEF at each copy's place, and the flat database is analysed per rail in OpenROAD.")
+    parser.add_argument("--top", default="build/opu_cluster/final/opu_cluster.def", help="top DEF")
+    parser.add_argument("--partition", default="build/opu_partition/final/opu_partition.def", help="partition DEF")
+    parser.add_argument("--bumps", default="build/opu_cluster/bumps.txt",
+                        help="NET X Y a line, in um; without the file, a grid at the bump pitch")
+    parser.add_argument("--signoff", default="build/signoff",
+                        help="folder of the sign-off runs, for their power and activity")
+    parser.add_argument("--out", default="build/levels/flat_ir", help="folder of the figures and maps")
+    parser.add_argument("--router", default=os.environ.get("ROUTER", "openroad -threads 4 -no_splash -exit"),
+                        help="command that runs the analysis script")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     os.makedirs(args.out, exist_ok=True)
@@ -320,13 +464,27 @@ def main():
     print(f"flat DEF {flat_def}: top {args.top} with {len(copies)} copies of {args.partition}, {len(masters)} instances")
 
     # POWER
-    power, source = assign_power(cells, top_cells, masters, sizes, copies, args.signoff)
+    power, source, estimated = assign_power(cells, top_cells, masters, sizes, copies, args.signoff)
+    srams = sram_floor(power, cells, masters, args.signoff, estimated)
     total = sum(power.values())
     print(f"power: {total * 1e3:.1f} mW from {source}, analysed at {SCALE} times, {total * SCALE * 1e3:.1f} mW")
     with open(os.path.join(args.out, "power.tcl"), "w") as script:
         for name, watts in power.items():
             if watts > 0:
                 script.write(f"set_pdnsim_inst_power -inst {{{name}}} -power {watts * SCALE:.6e}\n")
+
+    # SRAM POWER
+    basis = "one access per cycle, without a workload" if estimated else "the workload's activity"
+    print(f"SRAM power: at least {SRAM_ACCESS_W * 1e3:.1f} mW per access per cycle, accesses from {basis};"
+          f" mW before the {SCALE} scale")
+    print(f"{'macro':48s} {'level':13s} {'copies':>6s} {'access rate':>11s} {'floor':>7s} {'Liberty':>7s} {'used':>7s}")
+    for (level, name), (rate, floor, table, used, count) in sorted(srams.items()):
+        print(f"{name:48s} {level:13s} {count:6d} {rate:11.3f} {floor * 1e3:7.3f} {table * 1e3:7.3f} {used * 1e3:7.3f}")
+    sram_total = sum(watts for name, watts in power.items() if masters.get(name) == SRAM)
+    sram_count = sum(row[4] for row in srams.values())
+    raised = sum(row[4] for row in srams.values() if row[3] > row[2])
+    print(f"SRAMs: {sram_count} macros, {raised} raised to the floor, {sram_total * 1e3:.1f} mW of {total * 1e3:.1f} mW,"
+          f" {100 * sram_total / total:.1f}% of the analysed power")
 
     # BUMPS
     placed, origin = bumps(args.bumps, die)
@@ -338,7 +496,8 @@ def main():
     print(f"bumps: {sum(1 for b in placed if b[0] == 'VDD')} VDD and {sum(1 for b in placed if b[0] == 'VSS')} VSS, {origin}")
 
     # ANALYSIS
-    # Both rails at once, each in a session of its own.
+    # Both rails at once, each in a session of its own. The total that the analysis reports must
+    # be the power set above, so that no instance's figure was dropped.
     runs = {}
     for rail in RAILS:
         with open(os.path.join(args.out, f"{rail}.log"), "w") as log:
@@ -350,41 +509,51 @@ def main():
         log = os.path.join(args.out, f"{rail}.log")
         text = open(log).read() if run.wait() == 0 else ""
         found = re.search(r"^Worstcase IR drop: ([-0-9.e+]+) V", text, re.M)
-        if not found:
+        analysed = re.search(r"^Total power *: ([-0-9.e+]+) W", text, re.M)
+        if not found or not analysed:
             print(open(log).read()[-2000:])
             print(f"FAIL flat IR: the analysis of {rail} did not finish, see {log}")
             return 1
-        drops[rail] = found.group(1)
+        if abs(float(analysed.group(1)) - total * SCALE) > 0.01 * total * SCALE:
+            print(f"FAIL flat IR: the analysis of {rail} took {float(analysed.group(1)) * 1e3:.1f} mW,"
+                  f" not the {total * SCALE * 1e3:.1f} mW set")
+            return 1
+        drops[rail] = float(found.group(1)) * 1e3
 
     # FIGURES AND MAPS
     limit_mv = LIMIT_PCT / 100 * SUPPLY * 1e3
     results = []
+    worst_points = {}
     for rail in RAILS:
-        drop_mv = float(drops[rail]) * 1e3
+        drop_mv = drops[rail]
         percent = 100 * drop_mv / 1e3 / SUPPLY
-        regions = {}
-        with open(os.path.join(args.out, f"{rail}.voltage.csv")) as table:
-            next(table)
-            for line in table:
-                fields = line.split(",")
-                region = fields[0].split("/")[0] if "/" in fields[0] else "top"
-                volts = float(fields[5])
-                drop = (SUPPLY - volts if rail == "VDD" else volts) * 1e3
-                regions[region] = max(regions.get(region, 0.0), drop)
+        found = read_drops(os.path.join(args.out, f"{rail}.voltage.csv"), rail, die)
+        regions = found["regions"]
         png = os.path.join(args.out, f"ir_{rail}.png")
-        ir_map(os.path.join(args.out, f"{rail}.voltage.csv"), png, rail, die, limit_mv)
+        ir_map(png, rail, die, found, limit_mv)
         worst_region = max(regions, key=regions.get)
+        point_mv, x, y, instance = found["worst"]
+        worst_points[rail] = {"mv": point_mv, "x": x, "y": y, "instance": instance}
         print(f"{rail}: worst drop {drop_mv:.2f} mV = {percent:.2f}% of {SUPPLY} V, worst at a cell in {worst_region};"
               f" top {regions.get('top', 0.0):.2f} mV, partitions "
               + " ".join(f"{name[-1]}:{regions[name]:.2f}" for name in sorted(regions) if name != "top") + " mV")
-        print(f"{rail} map {png}: blue 0 to red {limit_mv:.1f} mV (the limit), white above, grey without cells")
+        print(f"{rail} map {png}: blue 0 to red {limit_mv:.1f} mV ({LIMIT_PCT:.0f}%, the limit), white above,"
+              f" grey where no supply pin lies; worst point {point_mv:.2f} mV at ({x:.1f}, {y:.1f}) um, {instance}")
         results.append((rail, percent))
     passed = all(percent <= LIMIT_PCT for rail, percent in results)
     verdict = "PASS" if passed else "FAIL"
     summary = ", ".join(f"{rail} {percent:.2f}%" for rail, percent in results)
-    print(f"{verdict} flat IR: {summary} (at most {LIMIT_PCT:.0f}% of {SUPPLY} V, at {SCALE} times the power)")
+    print(f"{verdict} flat IR: {summary} (at most {LIMIT_PCT:.0f}% of {SUPPLY} V, at {SCALE} times the power,"
+          f" SRAMs {100 * sram_total / total:.1f}% of it)")
     with open(os.path.join(args.out, "figures.json"), "w") as figures:
-        json.dump({"source": source, "power_mw": total * 1e3, "scale": SCALE, "drops_pct": dict(results)}, figures, indent=1)
+        json.dump({"source": source, "power_mw": total * 1e3, "scale": SCALE, "drops_pct": dict(results),
+                   "worst_points": worst_points,
+                   "sram": {"macros": sram_count, "power_mw": sram_total * 1e3, "share_pct": 100 * sram_total / total,
+                            "floor_mw_per_access": SRAM_ACCESS_W * 1e3, "access_basis": basis,
+                            "table": [{"macro": name, "level": level, "copies": count, "access_rate": rate,
+                                       "floor_mw": floor * 1e3, "liberty_mw": table * 1e3, "used_mw": used * 1e3}
+                                      for (level, name), (rate, floor, table, used, count) in sorted(srams.items())]}},
+                  figures, indent=1)
     return 0 if passed else 1
 
 

@@ -38,6 +38,10 @@ flat-timing-bad:
 		echo "the flat timing check passed 600 ps of uncertainty"; exit 1; fi
 
 # CLOCK TREE
+# Both clocks at SS, TT and FF. The second bad case takes the FF Liberty away, which must fail
+# before any timing starts.
+TREE_NO_FF = $(LEVELS_BUILD)/clock_tree_no_ff
+
 clock-tree:
 	$(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --out $(LEVELS_BUILD)/clock_tree
 
@@ -45,6 +49,13 @@ clock-tree-bad:
 	@if $(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --sdc tests/cases/clock_tree_late_port.sdc \
 		--out $(LEVELS_BUILD)/clock_tree_bad; then \
 		echo "the clock tree check passed a clock 700 ps late at the port"; exit 1; fi
+	@rm -rf $(TREE_NO_FF) && mkdir -p $(TREE_NO_FF)/platforms/asap7/lib/NLDM
+	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/*; do \
+		case $$lib in *_FF_*) ;; *) ln -s $$lib $(TREE_NO_FF)/platforms/asap7/lib/NLDM/ ;; esac; done
+	@if FLOW_HOME=$(abspath $(TREE_NO_FF)) $(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) \
+		--out $(TREE_NO_FF)/out > $(TREE_NO_FF)/check.log; then \
+		echo "the clock tree check passed without FF Liberty"; exit 1; fi
+	@grep 'Liberty at FF' $(TREE_NO_FF)/check.log
 
 # TARGETS
 targets:

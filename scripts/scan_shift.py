@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a stitched netlist in Verilator, for example:
-
-  scripts/scan_shift.py --netlist build/opu_partition/place.def --top opu_partition \\
-      --chains 8 --clock core_clk=0-6 --clock ring_clk=7
-"""
 import argparse
 import os
 import re
@@ -16,6 +11,7 @@ MODULE = re.compile(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.M)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|reg\s+|logic\s+)?(\[[^\]]+\]\s*)?([^;]+);", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "logic"}
+CHAIN_LINE = re.compile(r"^Scan chain (\d+) on (\w+) +(\d+) flops$")
 
 
 def chain_ranges(text):
@@ -24,6 +20,60 @@ def chain_ranges(text):
         first, _, last = part.partition("-")
         chains += range(int(first), int(last or first) + 1)
     return chains
+
+
+def range_text(numbers):
+    spans = []
+    for number in sorted(numbers):
+        if spans and number == spans[-1][1] + 1:
+            spans[-1][1] = number
+        else:
+            spans.append([number, number])
+    return ",".join(f"{first}-{last}" if last > first else f"{first}" for first, last in spans)
+
+
+def read_chain_log(path):
+    """Chain number to its clock and length, from the lines that the stitch and the reorder print."""
+    found = {}
+    with open(path) as log:
+        for number, line in enumerate(log, 1):
+            line = line.rstrip()
+            if not line.startswith("Scan chain"):
+                continue
+            match = CHAIN_LINE.match(line)
+            if not match:
+                raise SystemExit(f"FAIL scan shift: {path} line {number} is not understood: {line!r}")
+            chain, clock, length = int(match.group(1)), match.group(2), int(match.group(3))
+            if chain in found and found[chain] != (clock, length):
+                raise SystemExit(f"FAIL scan shift: {path} gives chain {chain} twice, as {found[chain]} and {(clock, length)}")
+            found[chain] = (clock, length)
+    return found
+
+
+def lengths_from_logs(spec, chains):
+    """Expected lengths for a range of chains, from the newest of the given logs that lists them all.
+    The log's chains are taken in the order of their numbers."""
+    target, _, paths = spec.rpartition("=")
+    wanted = chain_ranges(target) if target else list(range(chains))
+    complete = []
+    notes = []
+    for path in paths.split(","):
+        if not os.path.isfile(path):
+            notes.append(f"{path} is missing")
+            continue
+        found = read_chain_log(path)
+        numbers = sorted(found)
+        if not numbers:
+            notes.append(f"{path} has no chain lines")
+        elif len(numbers) != len(wanted) or numbers[-1] - numbers[0] != len(wanted) - 1:
+            notes.append(f"{path} lists chains {range_text(numbers)}, {len(numbers)} of {len(wanted)}")
+        else:
+            complete.append((os.path.getmtime(path), path, [found[number] for number in numbers]))
+    if not complete:
+        raise SystemExit(f"FAIL scan shift: no log lists all {len(wanted)} chains {range_text(wanted)}: "
+                         + "; ".join(notes))
+    _, path, listed = max(complete)
+    return path, dict(zip(wanted, listed)), notes
 
 
 def modules(text):
@@ -113,22 +163,54 @@ def dut_wrapper(top, ports, directions, chains, clocks):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(
+        description="Scan shift simulation of a stitched netlist in Verilator: every chain is flushed "
+                    "with scan_en and test_mode high, and its length must match the stitch.")
     parser.add_argument("--netlist", action="append", required=True,
                         help="Verilog netlist, or a DEF that OpenROAD turns into one (repeatable)")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--top", required=True, help="top module of the netlists")
+    parser.add_argument("--chains", type=int, required=True, help="number of chains")
     parser.add_argument("--clock", action="append", required=True, metavar="PORT=CHAINS",
                         help="clock port and the chains that shift on it, e.g. core_clk=0-6")
     parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.v", "sim/icg_cell.v"],
                         help="models of macros and of cells that the kit's models lack")
-    parser.add_argument("--expect", default="", help="chain lengths that the stitch reported, comma-separated")
-    parser.add_argument("--max-length", type=int, default=4096)
-    parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--expect", default="", help="length of every chain, comma-separated")
+    parser.add_argument("--expect-log", action="append", default=[], metavar="[CHAINS=]LOG,LOG",
+                        help="expected lengths of the chains (all by default, e.g. 64-71) from the newest "
+                             "of these logs that lists each of them as 'Scan chain N on CLOCK  LEN flops'; "
+                             "a missing log, chain line or unparsed line fails (repeatable)")
+    parser.add_argument("--max-length", type=int, default=4096, help="longest chain that the bench flushes")
+    parser.add_argument("--out", default="build/checks/scan_shift", help="folder of the build and logs")
     args = parser.parse_args()
 
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
+
+    # EXPECTED LENGTHS
+    # Checked before anything is built, so that a run without lengths stops at once.
+    clock_of = {}
+    for item in args.clock:
+        port, _, chains = item.partition("=")
+        for chain in chain_ranges(chains):
+            clock_of[chain] = port
+    expected = {}
+    if args.expect:
+        values = args.expect.split(",")
+        if len(values) != args.chains or not all(value.isdigit() for value in values):
+            sys.exit(f"FAIL scan shift: --expect {args.expect} does not give {args.chains} lengths")
+        expected = {chain: int(value) for chain, value in enumerate(values)}
+    for spec in args.expect_log:
+        path, lengths, notes = lengths_from_logs(spec, args.chains)
+        for chain, (clock, length) in lengths.items():
+            if chain in expected:
+                sys.exit(f"FAIL scan shift: chain {chain} is expected twice, again from {path}")
+            if clock_of.get(chain) != clock:
+                sys.exit(f"FAIL scan shift: {path} puts chain {chain} on {clock}, not {clock_of.get(chain)}")
+            expected[chain] = length
+        print(f"chains {range_text(lengths)}: lengths from {path}" + (f" ({'; '.join(notes)})" if notes else ""))
+    unknown = [chain for chain in range(args.chains) if chain not in expected]
+    if unknown:
+        sys.exit(f"FAIL scan shift: no expected length for chains {range_text(unknown)}")
 
     # NETLISTS
     netlists = []
@@ -163,11 +245,6 @@ def main():
         handle.write(models)
 
     # HARNESS
-    clock_of = {}
-    for item in args.clock:
-        port, _, chains = item.partition("=")
-        for chain in chain_ranges(chains):
-            clock_of[chain] = port
     ports, directions = defined[args.top]
     dut_file = os.path.join(args.out, "scan_shift_dut.sv")
     with open(dut_file, "w") as handle:
@@ -190,7 +267,6 @@ def main():
         log.write(run.stdout + run.stderr)
 
     # REPORT
-    expected = [int(value) for value in args.expect.split(",") if value]
     results = {}
     for line in run.stdout.splitlines():
         match = re.match(r"chain (\d+) length (\S+)(.*) (PASS|FAIL)$", line)
@@ -201,7 +277,7 @@ def main():
     print(f"{args.top}: {args.chains} chains, both clocks at 100 MHz, scan_en and test_mode high")
     for chain in range(args.chains):
         length, detail, verdict = results.get(chain, ("none", " no result", "FAIL"))
-        if chain < len(expected) and length != str(expected[chain]):
+        if length != str(expected[chain]):
             detail += f" (expected {expected[chain]})"
             verdict = "FAIL"
         failed += verdict == "FAIL"
