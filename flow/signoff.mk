@@ -18,5 +18,6 @@ signoff-cluster: cluster signoff-partition
 own-checks: partition cluster
 	$(MAKE) lane-latency lane-latency-bad reset-x reset-x-bad
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=build/opu_partition/final/opu_partition.def
-	$(MAKE) scan-shift-cluster scan-shift-cluster-bad
+	$(MAKE) scan-shift-cluster scan-shift-cluster-bad scan-shift-missing-log
 	$(MAKE) levels levels-bad
+	$(MAKE) handoff lef-pins-bad

@@ -41,6 +41,27 @@ if unknown:
 missing = set(rank) - {name for name, _ in named}
 if missing:
     raise SystemExit(f"ports without a pin: {', '.join(sorted(missing)[:10])}")
+# SUPPLY PINS
+# The abstract writer adds the rail and strap ends that meet the die edge as supply pin shapes on
+# M1 to M8. The cluster is joined from above on M9 alone, as its DEF pins are, and the blockage
+# already covers every layer, so only the M9 shapes stay.
+def top_metal_only(body):
+    kept = []
+    layer = None
+    for line in body.splitlines(keepends=True):
+        match = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        if match:
+            layer = match.group(1)
+            if layer == "M9":
+                kept.append(line)
+            continue
+        if re.match(r"\s*(RECT|POLYGON)\b", line) and layer != "M9":
+            continue
+        kept.append(line)
+    return "".join(kept)
+
+
+named = [(name, top_metal_only(body) if name in ("VDD", "VSS") else body) for name, body in named]
 ordered = sorted(named, key=lambda item: rank.get(item[0], len(rank)))
 with open(args.out, "w") as handle:
     handle.write(head + "".join(body for _, body in ordered) + tail)
