@@ -1,7 +1,7 @@
 # CLUSTER
 # The top level with its eight partitions as macros, through placement, clock trees, routing,
 # GDS and its own views, and the static IR runs of the floorplan's grids at both levels.
-.PHONY: cluster synth-cluster floorplan-cluster place-cluster cts-cluster route-cluster \
+.PHONY: port-report-cluster cluster synth-cluster floorplan-cluster place-cluster cts-cluster route-cluster \
 	final-cluster gds-cluster views-cluster clock-tree-cluster pictures-cluster ir-cluster \
 	ir-partition clean-cluster
 
@@ -254,3 +254,21 @@ ir-partition: $(CLUSTER_IR_SCALES:%=$(CLUSTER_BUILD)/ir_partition/%/summary.txt)
 
 clean-cluster:
 	rm -rf $(CLUSTER_BUILD)
+
+# PORT REPORT
+# Worst slack of each port group and the port registers' offsets from the mean, one corner a
+# session with the partitions' views. A report, read by no check.
+CLUSTER_REPORT_DB ?= $(CLUSTER_FINAL)/$(CLUSTER).odb
+CLUSTER_REPORT_SPEF ?= $(CLUSTER_VIEWS)/$(CLUSTER).spef
+
+port-report-cluster:
+	@mkdir -p $(CLUSTER_BUILD)/reports
+	@for corner in SS TT FF; do \
+		REPORT_CORNER=$$corner REPORT_DB=$(CLUSTER_REPORT_DB) REPORT_SPEF=$(CLUSTER_REPORT_SPEF) \
+		REPORT_FILE=$(CLUSTER_BUILD)/reports/ports_$$corner.txt CLUSTER_SDC=$(CLUSTER_SDC) \
+		PARTITION_LIB_SS=$(CLUSTER_PARTITION_LIB_SS) PARTITION_LIB_TT=$(CLUSTER_PARTITION_LIB_TT) \
+		PARTITION_LIB_FF=$(CLUSTER_PARTITION_LIB_FF) \
+		$(PNR) flow/cluster/port_report.tcl > $(CLUSTER_BUILD)/logs/port_report_$$corner.log 2>&1 \
+		|| { tail -20 $(CLUSTER_BUILD)/logs/port_report_$$corner.log; exit 1; }; \
+		cat $(CLUSTER_BUILD)/reports/ports_$$corner.txt; \
+	done
