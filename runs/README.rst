@@ -125,3 +125,21 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (396 of 1,980 windows)
      - 222,973 cells over both levels, die 195,537 um2
+   * - ``c07-fill-port-branches``
+     - top
+     - GDS and views (trial)
+     - +65.4 (one corner a session)
+     - 0
+     - +5.9 (one corner a session)
+     - 0
+     - 0 router violations
+     - 23,815 cells, 2,788 of them HB delay cells
+   * - ``r02-clean-checkout``
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - +84.9 partition, +97.1 top (sign-off)
+     - 0
+     - +10.4 partition, +4.0 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows)
+     - 222,973 cells over both levels
