@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
-"""Copies a flat netlist with the named output ports turned into plain wires."""
+import argparse
 import re
 import sys
 
-source, target, *ports = sys.argv[1:]
+parser = argparse.ArgumentParser(description="Copy a flat netlist with the named output ports turned into plain wires.")
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("ports", nargs="*")
+args = parser.parse_args()
+source, target, ports = args.source, args.target, args.ports
 text = open(source).read()
 
 header_end = text.index(");")
