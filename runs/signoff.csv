@@ -1,18 +1,18 @@
 name,figure,value
 opu_cluster,bench_lane_row_cycles,1024
-opu_cluster,cell_area_um2,4039.26
+opu_cluster,cell_area_um2,3652.86
 opu_cluster,core_area_um2,195300
 opu_cluster,die_area_um2,195537
 opu_cluster,excepted_endpoints,634
 opu_cluster,exceptions,18
-opu_cluster,hold_slack_ns,0.00402
+opu_cluster,hold_slack_ns,0.005836
 opu_cluster,max_delays_ns,1.176
 opu_cluster,period_ns,1.176
-opu_cluster,power_mw,115.83
-opu_cluster,setup_slack_ns,0.097134
+opu_cluster,power_mw,115.791
+opu_cluster,setup_slack_ns,0.067511
 opu_cluster,synth_cells,17655
 opu_cluster,timed_endpoints,31685
-opu_cluster,wire_length_um,224604
+opu_cluster,wire_length_um,192738
 opu_partition,bench_lane_row_cycles,1024
 opu_partition,cell_area_um2,4966.36
 opu_partition,core_area_um2,20019.4
