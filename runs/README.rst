@@ -143,3 +143,12 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows)
      - 222,973 cells over both levels
+   * - ``r03-release-1.0``
+     - both
+     - make signoff from a clean checkout, then signoff --release, SIGNOFF PASS at both levels
+     - +84.9 partition, +67.5 top (sign-off)
+     - 0
+     - +10.4 partition, +5.8 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows; 108 of 231 at the partition over four draws)
+     - 222,973 cells over both levels, top 23,815 placed
