@@ -1,15 +1,23 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``opu_cluster`` on the base die. The ports,
-registers and protocols are in the interface document. The architecture, floorplan and
-budgets are in the specification.
+``opu_cluster`` is placed on the base die as one hard block. It contains eight copies of the
+hardened partition ``opu_partition`` (``u_part0`` to ``u_part7``) in two rows of four, with
+the top logic in a spine between the rows and in a strip along the north and the south edge.
+``core_clk`` runs at 850 MHz (1.176 ns) and is signed off at SS, 0.63 V, 100 C. ``ring_clk``
+runs at 100 MHz and is asynchronous to it. Ports, registers and protocols are given in the
+interface document (Tupira-OPU interface), and the floorplan, clocking and power plans in the
+specification (Tupira-OPU specification).
+
+Every measured figure in these notes comes from the release run ``r03-release-1.0``, which
+built both levels from a clean clone and ran sign-off and the project's own checks on them.
 
 Hand-off views
 --------------
 
-``make partition`` and the top's flow write the views of each level into
-``build/NAME/views/`` and the layout into ``build/NAME/final/``.
+``make handoff`` gathers the views of both levels from their final layouts into
+``build/handoff/``, one folder a level, with the timing table of the cluster's views
+(``view_timing.rst``) and a manifest of SHA-256 hashes.
 
 .. list-table::
    :header-rows: 1
@@ -18,75 +26,831 @@ Hand-off views
      - File
      - Notes
    * - GDS
-     - ``final/opu_cluster.gds``
-     - Cells, partitions and SRAM abstracts merged. The SRAM has no layout in the
-       platform, so its cell holds the pins and labels of its LEF.
+     - ``opu_cluster.gds``
+     - Cells and partitions merged. The SRAM has no layout in the platform, so its cell
+       holds only the pins and labels of its LEF.
    * - Abstract
-     - ``views/opu_cluster.lef``
-     - Pins in the order of the interface document's port table. Power pins on M9.
+     - ``opu_cluster.lef``
+     - Pins in the order of the interface document's port table. Supply pins on M9.
+       Every layer from M1 to M9 is blocked over the whole outline.
    * - Timing
-     - ``views/opu_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Each written in a session with one corner loaded, from constraints without a
-       driving cell on the inputs.
+     - ``opu_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Each written in a session with one corner loaded, from the constraints without a
+       driving cell on the inputs
    * - Netlist
-     - ``views/opu_cluster.v``
-     - With scan chains stitched
+     - ``opu_cluster.v``
+     - With the scan chains stitched
    * - Parasitics
-     - ``views/opu_cluster.spef``
+     - ``opu_cluster.spef``
      - ASAP7 has one set of extraction rules, so one SPEF serves every corner.
    * - Constraints
-     - ``constraints/opu_cluster.sdc``, ``constraints/opu_cluster_shift.sdc``
-     - ``func`` and ``shift``
+     - ``opu_cluster.sdc``, ``opu_cluster_shift.sdc``
+     - Modes ``func`` and ``shift``
 
-Placement on the die
+The partition's folder holds the same views of ``opu_partition``, for a team that times
+the cluster flat.
+
+Outline and orientation
+-----------------------
+
+The cluster is built for placement in R0, with its bus edges to the north and south and its
+control edge to the west. The north row of partitions is placed R0 and the south row MX, so
+that every partition's bus pins face the cluster edge and its control pins face the spine.
+The bump plan below is given for R0.
+
+.. list-table:: Outline (run ``r03-release-1.0``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die, the LEF outline
+     - 439.182 x 445.230 um (195,537 um2)
+   * - Core, the rows
+     - 439.182 x 444.690 um, one row (0.270 um) inside the die at the north and south edges
+   * - Partition outline
+     - 102.222 x 202.230 um
+   * - Partition origins
+     - x = 0, 112.320, 224.640 and 336.960 um in both rows, y = 234.630 um in the north row
+       and 8.370 um in the south row
+   * - Channels between partitions
+     - Six, each 10.098 um wide
+   * - Edge strips, spine
+     - 8.100 um, 24.030 um high
+
+The die, channel, strip and spine sizes are those that the floorplan log prints, the core and
+partition sizes those of the sign-off reports, and the channel widths those of the targets
+check.
+
+Pins
+----
+
+Each fill and write-back port stands on the cluster edge straight above or below the
+partition pin of the same name, on the same M5 track, so the channel interface logic of
+partition p should sit at the edge over ``u_part{p}``. The west pins lie within the height of
+the spine, and stay off the stretches where the grid's M4 and M6 straps reach the west edge.
+The LEF check of the run found every pin in the order of the interface document's port
+table, on the edge and layer that the floorplan gives.
+
+.. list-table:: Pins (run ``r03-release-1.0``, LEF check)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+   * - North
+     - ``fill{p}_*`` and ``wb{p}_*`` for p = 0 to 3
+     - M5
+     - 1,812
+   * - South
+     - ``fill{p}_*`` and ``wb{p}_*`` for p = 4 to 7
+     - M5
+     - 1,812
+   * - West
+     - ``cmd_*``, ``sts_*``, ``ring_*``, ``core_clk``, ``ring_clk``, ``core_rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4 (195) and M6 (149)
+     - 344
+   * - Whole outline
+     - ``VDD`` (84 straps), ``VSS`` (85 straps)
+     - M9
+     - 2
+
+Layers and keep-outs
 --------------------
 
-* The cluster is about 441 x 447 um. Its west edge carries the command, status, ring,
-  clock, reset and scan pins. The north edge carries the fill and write-back buses of
-  ``u_part0`` to ``u_part3``, the south edge those of ``u_part4`` to ``u_part7``, each
-  directly over its partition, so the channel interfaces should abut those edges.
-* Signals use M1 to M7 inside the cluster. M8 and M9 carry power only.
-* Bumps at 50 um pitch, VDD and VSS alternating in both directions, land on the cluster's
-  M9 straps. The feed points used for the IR analysis are in
-  ``signoff/opu_cluster.sources.toml``.
+The abstract blocks every layer from M1 to M9 over the whole outline, so the die routes
+nothing across the cluster. On the final layouts the top's signal wires use M1 to M7 and its
+special wires M1 to M9, and the partition's signal wires and special wires use M1 to M6
+(run ``r03-release-1.0``, targets check).
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-* ``core_clk`` (850 MHz) enters at the west end of the spine, and the cluster's insertion
-  delay from the port to any flop is at most 600 ps at SS. The channel interface logic
-  should be balanced to it.
-* ``ring_clk`` (100 MHz) is asynchronous to ``core_clk``.
-* Both resets assert asynchronously and are released synchronously inside the cluster.
-  Hold each low for at least 80 ns. They may be released in any order.
-* In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at 100 MHz and
-  both resets are held high.
+   * - Layer
+     - Inside the cluster
+     - Over the cluster, for the die
+   * - M1 to M6
+     - Signals of the top and the partitions, rails and supply straps
+     - Blocked
+   * - M7
+     - Signals of the top, vertical supply straps that meet the partitions' M6 straps
+     - Blocked
+   * - M8
+     - Horizontal supply straps only, 1.6 um wide, VDD and VSS alternating
+     - Blocked
+   * - M9
+     - Vertical supply straps only, 1.6 um wide at 5.2 um pitch for each net, with left
+       edges from x = 2.8 to 434.4 um on VDD and from x = 0.2 to 437.0 um on VSS, each from
+       y = 0.261 to 444.969 um. These straps are the LEF's supply pins.
+     - Bumps of the plan below only
+   * - Threshold-voltage implant layers
+     - LVT and SLVT cells
+     - Blocked over the outline
+
+Bumps and the die's M9 grid
+---------------------------
+
+The bump plan is part of the cluster's floorplan. Bumps stand at 50 um pitch in both
+directions, centred on the die, and VDD and VSS alternate in both directions, with VDD at the
+south-west bump. Each 16 um pad lands on the cluster's own M9 straps of its net below it, and
+the grid is fed at the crossings of the net's M9 and M8 straps under each pad.
+
+.. list-table:: Bumps (run ``r03-release-1.0``, floorplan)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Array
+     - 9 x 9 bumps, 41 VDD and 40 VSS
+   * - First bump (VDD), from the cluster's origin
+     - x = 19.591 um, y = 22.615 um
+   * - Pitch, pad
+     - 50 um, 16 um
+   * - Feed points under the pads
+     - 400 on VDD, 372 on VSS
+
+The die must meet the cluster as follows:
+
+* The die's bump array is registered to the cluster's origin, with a bump of the same net on
+  every position of the plan.
+* The die's M8 and M9 grids stop at the cluster's outline. The cluster takes its supply
+  through its bumps only, and its IR figures rest on that.
+
+Note that the sign-off IR check feeds the top's grid at the points of
+``signoff/opu_cluster.sources.toml``, which holds 384 VDD and 372 VSS points. That table does
+not match the feed points that this run's floorplan wrote (400 VDD and 372 VSS, with some
+positions moved), so the sign-off top IR figure below was computed on feed points that do not
+all lie under this layout's pads. The flat IR run takes the bumps of this floorplan.
+
+Clocks
+------
+
+``core_clk`` enters at the west end of the spine. The top's tree runs from the spine centre
+to the eight partition clock pins and to the edge strips, and each partition builds its own
+tree from its pin. ``ring_clk`` has a small tree of its own. The insertion below is taken
+from the cluster port to every flop and SRAM clock pin of the flat cluster, as the late
+arrival with the constraints' 5% derate. Skew is the spread between the earliest and the
+latest sink.
+
+.. list-table:: Flat clock trees (run ``r03-release-1.0``, clock tree check)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion, latest
+     - Mean
+     - Skew
+   * - ``core_clk``
+     - SS
+     - 59,444
+     - 414.4 ps
+     - 400.3 ps
+     - 75.5 ps
+   * - ``core_clk``
+     - TT
+     - 59,444
+     - 332.1 ps
+     - 315.3 ps
+     - 57.4 ps
+   * - ``core_clk``
+     - FF
+     - 59,444
+     - 288.6 ps
+     - 270.0 ps
+     - 51.4 ps
+   * - ``ring_clk``
+     - SS
+     - 2,650
+     - 262.1 ps
+     - 253.7 ps
+     - 24.7 ps
+   * - ``ring_clk``
+     - TT
+     - 2,650
+     - 205.1 ps
+     - 197.9 ps
+     - 17.8 ps
+   * - ``ring_clk``
+     - FF
+     - 2,650
+     - 175.1 ps
+     - 168.4 ps
+     - 15.0 ps
+
+The limits are 600 ps of insertion and 100 ps of skew at every corner. Within the flat tree
+the partitions' flops span 16.9 ps at SS each, and the top's own registers span 75.5 ps,
+from the fill port registers (earliest, 338.9 ps at SS) to the reset pipeline (latest,
+414.4 ps at SS). At TT and FF the latest sink is a write-back port register.
+
+The channel interface logic should be balanced to the mean arrival that the constraints use,
+since the port budgets count from it. Sign-off measures that mean over the top's 5,694 clock
+pins, where each partition counts by its clock pin, midway between early and late arrival.
+It gives 348.4 ps at SS, 279.8 ps at TT and 242.9 ps at FF for ``core_clk``, and 239.4 ps,
+187.7 ps and 160.1 ps for ``ring_clk`` (run ``r03-release-1.0``, sign-off clocks check).
 
 Port budgets
 ------------
 
-Budgets outside the cluster are counted from the mean clock arrival at the cluster's
-registers: 470 ps on the fill and write-back ports, 650 ps on the command and status ports
-and 4.0 ns on the ring ports. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
-10 fF load.
+The budgets outside the cluster are counted from the clock arrival at the register that the
+constraints choose as nearest the mean arrival of the port's clock, at each corner. A budget
+of 470 ps on an input therefore allows 470 ps from a launching register clocked at the mean
+arrival to the cluster port. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver, and
+every output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, max
+     - Outside, min
+   * - Fill in
+     - ``fill{p}_valid``, ``_data``, ``_row``, ``_operand``, ``_beat``
+     - ``core_clk``
+     - 470 ps
+     - 0
+   * - Fill ready out
+     - ``fill{p}_ready``
+     - ``core_clk``
+     - 470 ps
+     - 0
+   * - Write-back out
+     - ``wb{p}_valid``, ``_data``, ``_row``, ``_operand``, ``_beat``
+     - ``core_clk``
+     - 470 ps
+     - 0
+   * - Write-back ready in
+     - ``wb{p}_ready``
+     - ``core_clk``
+     - 470 ps
+     - 0
+   * - Command
+     - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
+     - ``core_clk``
+     - 650 ps
+     - 0
+   * - Status
+     - ``sts_valid``, ``sts_data`` out, ``sts_ready`` in
+     - ``core_clk``
+     - 650 ps
+     - 0
+   * - Ring
+     - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 4.0 ns
+     - 0
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - 1.176 ns inside, from the ideal clock edge
+     - no hold check
+   * - Scan in ``func``
+     - ``scan_in``, ``scan_out``
+     - held still
+     - 1.176 ns inside
+     - 0
+   * - Every port in ``shift``
+     -
+     - its own clock
+     - 4.0 ns
+     - 0
+
+The reset ports are bounded from the clock's ideal edge, not from the mean, because the bound
+ignores clock latency. ``core_rst_n`` also reaches the handshake outputs directly through the
+gates that hold them low in reset, and ``ring_rst_n`` is bounded only into its synchronizer.
+
+The fill port registers are clocked ahead of the mean on branches of their own, taken from
+each strip's feed in the channel. This gives the fill inputs hold margin against the
+clock derates that a port path does not get back. Sign-off checks every port register's
+offset from the mean against 58.8 ps (5% of the period).
+
+.. list-table:: Port registers against the mean, ``core_clk`` in ``func`` (run ``r03-release-1.0``, sign-off clocks check)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Worst offset
+     - Register
+   * - SS
+     - 348.4 ps
+     - +41.2 ps
+     - ``u_wb_slice0.valid_q``
+   * - TT
+     - 279.8 ps
+     - +33.1 ps
+     - ``u_wb_slice0.valid_q``
+   * - FF
+     - 242.9 ps
+     - +29.4 ps
+     - ``u_wb_slice1.wb_data[78]``
+
+None of the 3,796 port registers is over the bound at any corner. The check names only the
+worst register, which is a write-back port register late of the mean at every corner, so it
+gives no figure for the fill registers' lead. The flat clock tree above shows the lead, with a
+fill port register as the earliest ``core_clk`` sink at SS, TT and FF.
+
+Timing views against flat timing
+--------------------------------
+
+The cluster's timing views give each port's setup and hold, or its clock to output, against
+the edge at the clock port. Flat timing times the same ports with the partitions' netlists
+inside the top, against budgets that count from the mean reference register. To set the two
+side by side, ``make port-groups`` times every port group flat in ``func``, one corner a
+session, and states its figures as a view counts them. For an input, setup is the period
+less the setup uncertainty, the worst slack and the data arrival at the port, and hold is
+the arrival at the port less the slack and the hold uncertainty. For an output, clock to
+output is the data arrival at the port. The view figures are those of ``view_timing.rst``.
+
+.. list-table:: Timing views against flat timing, in ps against the edge at the clock port (run ``r03-release-1.0``)
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - SS, view
+     - SS, flat
+     - FF, view
+     - FF, flat
+   * - Fill in
+     - setup
+     - 101.0
+     - 93.6
+     - 14.3
+     - 11.8
+   * -
+     - hold
+     - 262.9
+     - 266.6
+     - 206.9
+     - 209.1
+   * - Fill ready out
+     - clock to output, max
+     - 613.2
+     - 647.2
+     - 385.0
+     - 405.3
+   * -
+     - clock to output, min
+     - 562.4
+     - 536.6
+     - 352.2
+     - 335.8
+   * - Write-back out
+     - clock to output, max
+     - 585.9
+     - 619.9
+     - 375.8
+     - 397.3
+   * -
+     - clock to output, min
+     - 466.7
+     - 446.6
+     - 309.2
+     - 295.9
+   * - Write-back ready in
+     - setup
+     - 162.0
+     - 161.6
+     - 35.1
+     - 35.2
+   * -
+     - hold
+     - 245.3
+     - 249.4
+     - 198.4
+     - 200.4
+   * - Command in
+     - setup
+     - 51.9
+     - 49.1
+     - -4.2
+     - -5.4
+   * -
+     - hold
+     - 268.6
+     - 272.5
+     - 193.9
+     - 196.1
+   * - Command ready out
+     - clock to output, max
+     - 561.1
+     - 593.8
+     - 337.3
+     - 356.9
+   * -
+     - clock to output, min
+     - 511.0
+     - 488.7
+     - 316.4
+     - 302.9
+   * - Status out
+     - clock to output, max
+     - 550.5
+     - 582.5
+     - 334.2
+     - 353.5
+   * -
+     - clock to output, min
+     - 467.0
+     - 447.1
+     - 293.9
+     - 281.6
+   * - Status ready in
+     - setup
+     - 31.3
+     - 24.2
+     - -15.7
+     - -19.8
+   * -
+     - hold
+     - 262.4
+     - 266.5
+     - 186.5
+     - 188.9
+   * - Ring in
+     - setup
+     - -45.2
+     - -46.6
+     - -54.9
+     - -55.9
+   * -
+     - hold
+     - 160.8
+     - 164.4
+     - 121.9
+     - 124.0
+   * - Ring out
+     - clock to output, max
+     - 420.7
+     - 446.4
+     - 247.9
+     - 263.0
+   * -
+     - clock to output, min
+     - 353.3
+     - 339.3
+     - 216.8
+     - 208.2
+
+The inputs agree within 5 ps, except the setup of the fill inputs and of ``sts_ready``.
+The outputs differ by 14 to 34 ps at SS and 9 to 22 ps at FF. We found these reasons:
+
+* The views' clock-to-output arcs carry no OCV derate, while flat timing takes every cell
+  and net from the clock port to the output 5% late or 5% early, as the constraints set.
+  The input checks of the views do carry it, since they agree with flat timing.
+* Flat timing drives the clock ports with the constraints' ``BUFx4_ASAP7_75t_L``, which
+  adds 5.1 ps late and 3.7 ps early to ``core_clk`` at SS (3.1 ps and 2.3 ps at FF). The
+  views are written without drivers and count from an ideal edge at the clock pin. This
+  makes flat hold 2 to 4 ps larger and flat setup up to 3 ps smaller.
+* With the derate applied to the views' clock-to-output figures and the clock driver added,
+  every output agrees with flat timing within 2 ps.
+* The worst fill input path runs unregistered through the top into a partition
+  (``fill6_row[20]`` to the row compare behind ``fill_peek_row``). The view takes the part
+  inside the partition from the partition's own timing view, and flat timing from its
+  netlist and SPEF. That accounts for about 6 ps of the 7.4 ps at SS.
+* ``sts_ready`` stays about 5 ps beyond the clock driver at SS and 3 ps at FF. Its paths
+  stay in the top, and we have not traced this further. The views are written by the
+  router's timer and flat timing by OpenSTA.
+
+A team that times the cluster with these views should therefore derate the clock-to-output
+arcs itself and include the clock port's own driver.
+
+The raw flat figures count from the mean reference instead. The constraints choose the
+register nearest the mean of every flop of the flat cluster, at SS a lane flop in
+``u_part4`` (late 400.2 ps, early 345.1 ps) and at FF a packer flop in ``u_part7`` (late
+270.7 ps, early 233.5 ps). An input's data therefore arrives at the port 870.2 ps after the
+edge at SS for a 470 ps budget, and an output's arrival is its flat clock to output above.
+Sign-off, with the partitions as views, chooses a register of the top, so these slacks
+differ from its own (command in at SS, for example, 41.7 ps flat and 67.5 ps at sign-off).
+
+.. list-table:: Flat slack against the port budgets, in ps (run ``r03-release-1.0``, ``make port-groups``)
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Fill in
+     - 177.2
+     - 70.5
+     - 388.4
+     - 16.4
+   * - Fill ready out
+     - 424.0
+     - 183.5
+     - 536.4
+     - 94.3
+   * - Write-back out
+     - 451.3
+     - 93.4
+     - 544.4
+     - 54.4
+   * - Write-back ready in
+     - 109.2
+     - 87.7
+     - 365.1
+     - 25.2
+   * - Command in
+     - 41.7
+     - 64.6
+     - 225.6
+     - 29.4
+   * - Command ready out
+     - 297.4
+     - 135.6
+     - 404.8
+     - 61.4
+   * - Status out
+     - 308.7
+     - 93.9
+     - 408.2
+     - 40.0
+   * - Status ready in
+     - 66.6
+     - 70.7
+     - 240.1
+     - 36.6
+   * - Ring in
+     - 5,757.7
+     - 45.8
+     - 5,852.3
+     - 14.0
+   * - Ring out
+     - 5,772.6
+     - 113.1
+     - 5,870.7
+     - 54.2
+
+Resets
+------
+
+Both resets are active low, assert asynchronously at the cluster port and are released
+synchronously inside the cluster by a two-stage synchronizer. The synchronized resets then
+pass two pipeline stages to each partition, where they act synchronously. The rules below
+are those of the interface document (Tupira-OPU interface, sections Clocks, resets and
+modes, Reset of one domain alone, and Parameter set and commit). The specification derives
+the length (Tupira-OPU specification, section Reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Minimum low time
+     - What the cluster does
+   * - ``core_rst_n`` alone
+     - 80 ns (8 ``ring_clk`` cycles) and 32 ``core_clk`` cycles, whichever is longer
+     - Clears the command sequencer, step unit, status unit, bus slices and every
+       partition's fill, staging, lane, write-back, row tracker and working parameter
+       registers. Row sets in flight are lost and a step in progress ends without a
+       record. The ring runs on, and the shadow parameter registers keep their values.
+   * - ``ring_rst_n`` alone
+     - The same
+     - Clears the ring head, every ring node and the shadow parameter registers. Words
+       in flight, words at ``ring_in`` during the reset and in the first 4 ``ring_clk``
+       cycles after the release are dropped. A broadcast in progress is lost and its step
+       ends with ``ERR_BROADCAST``, and no partition is armed by it.
+   * - Both
+     - The same, for each
+     - Either may be asserted and released first, at any time. No reset, of either domain
+       or both in any order, produces a commit or an arm.
+
+Both clocks must run while a reset is held, since the length is counted in their cycles and
+each domain's reset level reaches the other through a two-flop synchronizer. While
+``core_rst_n`` is low, ``fill{p}_ready``, ``wb{p}_valid``, ``cmd_ready`` and ``sts_valid`` are
+low, and while ``ring_rst_n`` is low, ``ring_out_valid`` is low. These outputs are gated by
+the raw reset ports, so they fall with the assertion and need no clock. After a release they
+stay low until the logic behind them has left reset, and a transfer offered in the first
+cycle after a release is taken once the ready rises.
+
+A start-up sequence that meets these rules is:
+
+1. Start both clocks and assert both resets, in either order.
+2. Hold both low for at least 80 ns, then release them in either order.
+3. Send no ring word for 4 ``ring_clk`` cycles after the ring release, and send commands
+   once ``cmd_ready`` is high.
+
+The four-state reset check releases both resets together at 80 ns, then each one 80 ns
+before the other. It finds every handshake output at 0 while its domain is in reset, and no
+unknown bit on the handshake outputs or ``scan_out`` after the releases (run
+``r03-release-1.0``: 3 of 3 runs, 849,940 checks, 0 faults).
+
+Power and IR drop
+-----------------
+
+The peak power is that of the sustained workload (``test=workload``, all lanes busy on
+dense random gradients) in mode ``func`` at TT, with the activity of that simulation. Each
+partition counts in the cluster with the power of its own sign-off run.
+
+.. list-table:: Power on ``test=workload`` at TT (run ``r03-release-1.0``, sign-off power of both levels)
+   :header-rows: 1
+
+   * - Part
+     - Total
+     - SRAMs
+     - Clock tree
+     - Registers
+     - Other logic
+   * - One partition
+     - 13.97 mW
+     - 4.41 mW
+     - 2.08 mW
+     - 4.45 mW
+     - 3.03 mW
+   * - Eight partitions
+     - 111.79 mW
+     - 35.25 mW
+     - 16.66 mW
+     - 35.64 mW
+     - 24.24 mW
+   * - Top
+     - 4.01 mW
+     -
+     - 1.61 mW
+     - 1.65 mW
+     - 0.75 mW
+   * - Cluster
+     - 115.79 mW
+     - 35.25 mW
+     - 18.27 mW
+     - 37.29 mW
+     - 24.99 mW
+
+The SRAMs take 30.4% of the cluster's power in the flat IR run, which takes them at their
+Liberty energy (0.55 mW a macro at the workload's access rate of 0.18 a cycle), above the
+floor of 2.0 mW per access per cycle. The grid was sized for 30 mW a partition and about
+260 mW for the cluster, about twice the figure above.
+
+The flat IR run merges the top with eight copies of the partition, feeds it at the 41 VDD
+and 40 VSS bumps of the floorplan and draws 1.25 times the power above (144.7 mW). It is a
+static analysis. The limit is 3% of 0.63 V (18.9 mV) per rail.
+
+.. list-table:: Static IR drop at 1.25 times the peak power (run ``r03-release-1.0``, flat IR check)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst in the top
+     - Worst place
+   * - VDD
+     - 10.10 mV (1.60%)
+     - 5.20 mV
+     - ``u_part2``, at (245.6, 311.0) um
+   * - VSS
+     - 8.17 mV (1.30%)
+     - 4.65 mV
+     - ``u_part3``, at (357.1, 292.4) um
+
+The maps are written by ``make flat-ir`` to ``build/levels/flat_ir/ir_VDD.png`` and
+``ir_VSS.png``; reduced copies of this run's maps are ``runs/images/flat_ir_VDD.png`` and
+``flat_ir_VSS.png``. On both rails the drop is highest in the logic column of each partition,
+between the two SRAM columns. The top (spine, strips and channels) stays at or below 5.2 mV
+on VDD and 4.7 mV on VSS. The SRAM columns are drawn grey, since no supply pin of the cells lies
+there.
+
+Sign-off judges each level alone at 1.0 times its own power against its share of the budget.
+
+.. list-table:: Static IR drop per level at 1.0 times the power (run ``r03-release-1.0``, sign-off IR check)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - Top, fed at the sign-off feed points
+     - 3.71 mV (0.53%)
+     - 3.58 mV (0.51%)
+     - 1.6%
+   * - Partition, fed at its M6 pins
+     - 4.63 mV (0.66%)
+     - 4.06 mV (0.58%)
+     - 0.8%
 
 Scan
 ----
 
 The cluster has 72 chains. Bits 8p to 8p+7 of ``scan_in`` and ``scan_out`` are the chains of
-``u_part{p}``, seven on ``core_clk`` and one on ``ring_clk``. Bits 64 to 71 are the top's own
-chains, 64 to 70 on ``core_clk`` and 71 on ``ring_clk``. The flops of the scan chains are
-ASAP7 scan flops with an inverting output, so a chain inverts the data once for each flop.
-A partition's core_clk chains hold 971 or 972 flops and its ring_clk chain 234. The top's
-chains hold 705 or 706 flops, and its ring_clk chain 725.
-The reset synchronizers and the first stages of the clock domain synchronizers are not on
-any chain.
+``u_part{p}``, and bits 64 to 71 are the top's own. Every flop is a scan flop except the
+reset synchronizers and the first stages of the clock domain synchronizers. A chain keeps to
+one clock. The scan flops of the kit have an inverting output, so a chain inverts the data
+once for each flop.
 
-Power
------
+.. list-table:: Chains (run ``r03-release-1.0``, stitch logs)
+   :header-rows: 1
 
-The sign-off power of one partition on the sustained workload (all lanes busy on dense
-random gradients) is 14.0 mW, and that of the cluster 115.8 mW (runs ``p06`` and ``c06``),
-with the SRAMs at their Liberty energy, which is an estimate since the macros are
-uncharacterized. The grid was sized for 30 mW a partition
-and 260 mW for the cluster.
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops a chain
+   * - 8p to 8p+6
+     - ``u_part{p}`` chains 0 to 6
+     - ``core_clk``
+     - 971 or 972
+   * - 8p+7
+     - ``u_part{p}`` chain 7
+     - ``ring_clk``
+     - 234
+   * - 64 to 70
+     - Top chains
+     - ``core_clk``
+     - 705 or 706
+   * - 71
+     - Top chain
+     - ``ring_clk``
+     - 725
+
+In shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 100 MHz, and every
+port has 4.0 ns outside, counted from the mean arrival of its chain's clock. ``test_mode``
+also bypasses the reset synchronizers, so the reset ports reach the reset pipelines directly.
+Hold both resets high while the chains shift, since the partition is timed in shift with its
+resets held inactive. In ``func``, ``scan_en`` and ``test_mode`` must be low, and the scan
+ports are held still.
+
+The scan shift check flushed every chain of the stitched netlists, with ``scan_en`` and
+``test_mode`` high and both clocks on one 100 MHz clock, and found each chain's length equal
+to its stitch log (run ``r03-release-1.0``: 72 of 72 chains, 61,954 flops shifted).
+
+Estimates and checks not run
+----------------------------
+
+These figures rest on estimates or abstracts:
+
+* The SRAM (``fakeram_256x64``) has a typical timing view only. Every corner takes it with a
+  derate of 10% either way on its arcs, and sign-off calls every path that touches it an
+  estimate.
+* The SRAM has no layout in the platform. Its GDS cell holds only the pins and labels of its
+  LEF, so DRC and the traced LVS stop at its pins.
+* The power comes from a simulation of ``test=workload`` without cell delays, so glitch power
+  is left out. The SRAMs are taken at their Liberty energy, which is an estimate since the
+  macros are uncharacterized, so the power and the IR drops are estimates as well.
+* The top is signed off with the partitions as their Liberty views. The flat timing run times
+  the partitions' netlists inside the top at SS and FF and found a worst setup slack of
+  41.7 ps (``func``, SS) and a worst hold slack of 8.6 ps (``func``, FF) (run
+  ``r03-release-1.0``).
+* The timing views leave out path exceptions given with ``-through`` or ``-to``, so they can
+  be tighter than the constraints.
+* ASAP7 has one set of extraction rules, which serves the slow and the fast corner alike.
+
+These checks were sampled or not run in full:
+
+* DRC ran on sampled windows of each die, drawn by a seed: 47 of the partition's 231 windows
+  and 396 of the top's 1,980 (run ``r03-release-1.0``). Markers in the rules that the kit's
+  stock blocks also break are counted but not judged (14,200 in 13 rules at the partition,
+  355,297 in 16 rules at the top).
+* ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no
+  device was extracted. The partition is not traced inside at the top.
+* The kit has no antenna rules, so the antenna check does not apply.
+* The sign-off IR check of the top used the committed feed point table, which does not match
+  this run's floorplan (see Bumps and the die's M9 grid).
+
+The other notes of the sign-off reports of ``r03-release-1.0`` are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Note
+   * - Equivalence, RTL
+     - both
+     - Compared only with ``scan_en`` and ``test_mode`` at 0. The scan outputs are not
+       compared.
+   * - RTL
+     - partition
+     - Not a full proof: 149 of 21,954 compare points rest on 20,000 random cycles.
+   * - Crossings
+     - top
+     - Crossings inside the partition are not seen at the top (the partition's own run
+       checks them). Mode ``shift`` was not searched. ``core_rst_n``,
+       ``u_core_rst_pipe.rst_out_n`` and ``scan_in`` are listed with a reason and not
+       verified.
+   * - Crossings
+     - both
+     - Structure only. Gray coding, pulse widths and the data's stability are left to the
+       bench.
+   * - Crossings
+     - partition
+     - ``part_id`` is listed as static and not verified.
+   * - Constraints
+     - partition
+     - ``part_id`` is timed by its maximum delay alone, with no port budget.
+   * - Routing
+     - both
+     - Nets with a non-default rule were held to the LEF's spacing, not to that rule's.
+   * - Macros
+     - top
+     - The SRAM is not placed at this level, so its views were not compared there.
+   * - Electrical
+     - both
+     - Neither Liberty nor the constraints limit fanout.
+   * - IR
+     - both
+     - Static, with ideal supplies at the feed points (top) or the M6 pins (partition).
+   * - Mutants
+     - both
+     - Mutants that change only an SRAM's idle pins, unused reads, word order or scan mode
+       were set aside by rule and redrawn (10 at the top, 23 and 94 at the partition).
+       Survivors: one control mutant at the top, two mutants and three control mutants at
+       the partition.

@@ -1,6 +1,4 @@
 # CHECKS ON EVERY LANDING
-# The function checks of both levels, the partition flow through global placement and its
-# gate, equivalence of that netlist, early sign-off of both levels and the floorplan check.
 .PHONY: ci model-tests function-partition function-cluster gate-partition gate-partition-bad \
 	early-partition early-cluster
 

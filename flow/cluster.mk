@@ -1,6 +1,4 @@
 # CLUSTER
-# The top level with its eight partitions as macros, through placement, clock trees, routing,
-# GDS and its own views, and the static IR runs of the floorplan's grids at both levels.
 .PHONY: port-report-cluster cluster synth-cluster floorplan-cluster place-cluster cts-cluster route-cluster \
 	final-cluster gds-cluster views-cluster clock-tree-cluster pictures-cluster ir-cluster \
 	ir-partition clean-cluster

@@ -1,8 +1,4 @@
 # HAND-OFF
-# The views of both levels from their final layouts, gathered into one folder with a manifest of
-# their hashes, after the LEF pin check and the timing table of the cluster's views.
-# This file is read before the partition's variables are set, so its paths are expanded in the
-# recipes and the stages are named by their make targets.
 .PHONY: handoff handoff-collect lef-pins lef-pins-bad view-timing
 
 HANDOFF_OUT ?= build/handoff
@@ -12,6 +8,8 @@ HANDOFF_PARTITION = $(CLUSTER_PARTITION_BUILD)
 HANDOFF_CLUSTER_VIEWS = $(CLUSTER_BUILD)/views
 HANDOFF_CLUSTER_LEF = $(HANDOFF_CLUSTER_VIEWS)/$(CLUSTER).lef
 
+# This file is read before the partition's variables are set, so the paths above are expanded
+# in the recipes and the rule below names the stages by their make targets.
 handoff: gds-cluster views-cluster gds-partition views-partition
 	$(MAKE) --no-print-directory handoff-collect
 

@@ -1,6 +1,4 @@
 # SIGN-OFF
-# Every level from the RTL to GDS, then the sign-off command on each level, partition
-# first, and the project's own checks.
 .PHONY: signoff signoff-partition signoff-cluster own-checks
 
 SIGNOFF_OUT := build/signoff

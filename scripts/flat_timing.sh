@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Usage: scripts/flat_timing.sh [--top DEF_OR_V] [--partition DEF_OR_V] [--top-spef SPEF]
-#   [--partition-spef SPEF] [--func-sdc SDC] [--shift-sdc SDC] [--ideal] [--out DIR]
-# A SPEF path may hold CORNER, which becomes SS or FF. A level given as a DEF gets its netlist
-# from the DEF, and its parasitics from it too where the SPEF is missing.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,6 +11,7 @@ partition_lib=build/opu_partition/views/opu_partition_SS.lib
 func_sdc=constraints/opu_cluster.sdc
 shift_sdc=constraints/opu_cluster_shift.sdc
 propagated=1
+report=""
 out=build/levels/flat_timing
 while [ $# -gt 0 ]; do
   case $1 in
@@ -25,8 +22,28 @@ while [ $# -gt 0 ]; do
     --func-sdc) func_sdc=$2; shift ;;
     --shift-sdc) shift_sdc=$2; shift ;;
     --ideal) propagated=0 ;;
+    --report) report=$2; shift ;;
     --out) out=$2; shift ;;
-    *) echo "unknown option $1"; exit 2 ;;
+    -h|--help)
+      cat <<EOF
+Setup and hold of the flat cluster, the partitions' netlists inside the top's, in func and shift
+at SS and FF.
+
+  --top DEF_OR_V          top level; a DEF is turned into a netlist first ($top)
+  --partition DEF_OR_V    partition netlist or DEF ($partition)
+  --top-spef SPEF         top parasitics ($top_spef)
+  --partition-spef SPEF   partition parasitics, read at every copy ($partition_spef)
+  --func-sdc SDC          func constraints ($func_sdc)
+  --shift-sdc SDC         shift constraints ($shift_sdc)
+  --ideal                 ideal clocks, for a layout without its clock tree
+  --report TCL            run TCL in func at SS and then FF in place of the check
+  --out DIR               figures and logs ($out)
+
+A SPEF path may hold CORNER, which becomes SS or FF. A level given as a DEF gets its
+parasitics from the DEF where its SPEF is missing.
+EOF
+      exit 0 ;;
+    *) echo "unknown option $1, see --help"; exit 2 ;;
   esac
   shift
 done
@@ -34,7 +51,7 @@ router=${ROUTER:-openroad -threads 4 -no_splash -exit}
 timer=${TIMER:-sta -no_splash -exit}
 mkdir -p "$out"
 rm -f "$out"/*_export.log
-for input in "$top" "$partition" "$func_sdc" "$shift_sdc"; do
+for input in "$top" "$partition" "$func_sdc" "$shift_sdc" ${report:+"$report"}; do
   if [ ! -f "$input" ]; then
     echo "FAIL flat timing: $input is missing"
     exit 1
@@ -66,6 +83,27 @@ prepare() {
 }
 prepare partition "$partition" "$partition_spef" "" ""
 prepare top "$top" "$top_spef" "$partition_lef" "$partition_lib"
+
+# REPORT
+# One corner at a time, so that a report beside the check adds one session to the load, not two.
+if [ -n "$report" ]; then
+  for corner in SS FF; do
+    log=$out/report_$corner.log
+    FLAT_MODE=func FLAT_CORNER=$corner FLAT_SDC=$func_sdc FLAT_PROPAGATED=$propagated \
+      FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
+      FLAT_TOP_SPEF=${spef[top,$corner]} FLAT_PARTITION_SPEF=${spef[partition,$corner]} \
+      $timer "$report" > "$log" 2>&1 || true
+    if ! grep -q '^PORT GROUPS DONE' "$log"; then
+      tail -20 "$log"
+      echo "FAIL flat timing: $report did not finish at $corner, see $log"
+      exit 1
+    fi
+  done
+  grep -h '^parasitics' "$out"/*_export.log 2>/dev/null || true
+  grep -h '^reference ' "$out"/report_{SS,FF}.log
+  grep -h '^PORTS ' "$out"/report_{SS,FF}.log | sed 's/^PORTS //' | awk '!seen[$0]++' | tee "$out/figures.txt"
+  exit 0
+fi
 
 # TIMING
 # Setup is judged at SS, hold at SS and FF. Each mode and corner runs in a session of its own,

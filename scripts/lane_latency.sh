@@ -1,7 +1,17 @@
 #!/usr/bin/env bash
-# Usage: scripts/lane_latency.sh [CASE] [OUT_DIR]
-# CASE holds extra plusargs for the testbench (+limit=N, +ready_delay=N), one a line.
 set -euo pipefail
+
+case ${1:-} in
+  -h|--help)
+    cat <<EOF
+scripts/lane_latency.sh [CASE] [OUT_DIR]
+
+Lane latency of the partition RTL in simulation. CASE is a file of extra plusargs for the
+testbench (+limit=N, +ready_delay=N), one a line; empty or left out for none. OUT_DIR holds
+the build and the logs (build/checks/lane_latency).
+EOF
+    exit 0 ;;
+esac
 
 cd "$(dirname "$0")/.."
 case_file=${1:-}

@@ -1,20 +1,18 @@
 .PHONY: levels levels-bad flat-timing flat-timing-bad clock-tree clock-tree-bad \
-	targets targets-bad flat-ir flat-ir-bad
+	targets targets-bad flat-ir flat-ir-bad port-groups
 
 ifndef PNR
 include tools/tools.mk
 endif
 
-# Both levels' final layouts; a stage before them can stand in, with LEVELS_IDEAL=1 before the
-# clock tree is built. Timing reads the partition's netlist and SPEF from its views, and the
-# top's netlist from its DEF, whose parasitics are extracted unless the top's views hold a SPEF.
+# INPUTS
 LEVELS_BUILD ?= build/levels
 LEVELS_TOP ?= build/opu_cluster/final/opu_cluster.def
 LEVELS_PARTITION ?= build/opu_partition/final/opu_partition.def
 LEVELS_TOP_NETLIST ?= $(LEVELS_TOP)
 LEVELS_PARTITION_NETLIST ?= build/opu_partition/views/opu_partition.v
 LEVELS_BUMPS ?= build/opu_cluster/bumps.txt
-LEVELS_IDEAL ?=
+LEVELS_IDEAL ?=  # 1 for a stage before the clock tree
 
 # OpenSTA times the hierarchy as each level's SPEF describes it. The router, which merges the
 # levels into one netlist, timed some paths through partition pins 10 ps apart from it, so it
@@ -36,6 +34,12 @@ flat-timing-bad:
 	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
 		--func-sdc tests/cases/flat_timing_uncertainty.sdc --out $(LEVELS_BUILD)/flat_timing_bad; then \
 		echo "the flat timing check passed 600 ps of uncertainty"; exit 1; fi
+
+# PORT GROUPS
+# Flat slack and port arrival of each port group in func, beside the timing views' table.
+port-groups:
+	$(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
+		--report scripts/port_groups.tcl --out $(LEVELS_BUILD)/port_groups
 
 # CLOCK TREE
 # Both clocks at SS, TT and FF. The second bad case takes the FF Liberty away, which must fail

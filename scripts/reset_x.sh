@@ -1,8 +1,18 @@
 #!/usr/bin/env bash
-# Usage: scripts/reset_x.sh [CASE] [OUT_DIR]
-# CASE holds extra plusargs for the testbench, one a line. They come first, so they win over
-# the release times of each run.
 set -uo pipefail
+
+case ${1:-} in
+  -h|--help)
+    cat <<EOF
+scripts/reset_x.sh [CASE] [OUT_DIR]
+
+Four-state simulation of the cluster RTL through reset, with both resets released together
+and each one first. CASE is a file of extra plusargs for the testbench, one a line. They come
+first, so they win over the release times of each run. OUT_DIR holds the logs
+(build/checks/reset_x). SIM4 names the simulator's wrapper (tools/sim4.sh).
+EOF
+    exit 0 ;;
+esac
 
 cd "$(dirname "$0")/.."
 case_file=${1:-}

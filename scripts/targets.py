@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan and layer targets of both levels, read from their DEFs:
-
-    scripts/targets.py [--partition DEF] [--top DEF] [--lef LEF ...] [--out DIR]
-"""
 import argparse
 import os
 import re
@@ -166,11 +162,11 @@ def layer_summary(design):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--partition", default="build/opu_partition/final/opu_partition.def")
-    parser.add_argument("--top", default="build/opu_cluster/final/opu_cluster.def")
-    parser.add_argument("--lef", action="append", help="LEF with the masters' sizes (default: the kit's and the partition's)")
-    parser.add_argument("--out", default="build/levels/targets")
+    parser = argparse.ArgumentParser(description="Floorplan and layer targets of both levels, read from their DEFs.")
+    parser.add_argument("--partition", default="build/opu_partition/final/opu_partition.def", help="partition DEF (%(default)s)")
+    parser.add_argument("--top", default="build/opu_cluster/final/opu_cluster.def", help="top DEF (%(default)s)")
+    parser.add_argument("--lef", action="append", help="LEF with the masters' sizes, repeatable (default: the kit's and the partition's)")
+    parser.add_argument("--out", default="build/levels/targets", help="folder of figures.txt (%(default)s)")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
