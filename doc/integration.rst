@@ -181,7 +181,9 @@ Note that the sign-off IR check feeds the top's grid at the points of
 ``signoff/opu_cluster.sources.toml``, which holds 384 VDD and 372 VSS points. That table does
 not match the feed points that this run's floorplan wrote (400 VDD and 372 VSS, with some
 positions moved), so the sign-off top IR figure below was computed on feed points that do not
-all lie under this layout's pads. The flat IR run takes the bumps of this floorplan.
+all lie under this layout's pads. The flat IR run takes the bumps of this floorplan. The table
+now holds the floorplan's points, and ``signoff run --only ir`` on the same layouts with it
+gives 0.54% on VDD and 0.51% on VSS (at most 1.6%), a check and not a sign-off run.
 
 Clocks
 ------

@@ -121,6 +121,11 @@ Not run or open
 ---------------
 
 * Top hold is under the aim of +10 ps (``c07``).
+* The top's ir check of both runs fed the grid at the committed feed point table, which came
+  from an earlier floorplan (384 VDD points, some off the pads), not at the 400 VDD and 372 VSS
+  points of this floorplan. With the table regenerated, ``signoff run --only ir`` on the same
+  layouts passed at 0.54% on VDD and 0.51% on VSS (at most 1.6%); that run is a check, not a
+  sign-off run, and the release run was not repeated.
 * DRC ran on the sampled windows of one draw at each level in this run. Further draws of the
   partition's layout (``signoff run --only drc --seed N``, seeds 2 to 4, each with its own
   output folder, evidence and not sign-off runs) found no violation, and with the default draw

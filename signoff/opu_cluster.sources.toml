@@ -40,12 +40,15 @@ sources.VDD = [
   ["M9", 24.400, 430.270],
   ["M9", 24.400, 425.070],
   ["M9", 24.400, 419.870],
+  ["M9", 24.400, 414.670],
   ["M9", 19.200, 430.270],
   ["M9", 19.200, 425.070],
   ["M9", 19.200, 419.870],
+  ["M9", 19.200, 414.670],
   ["M9", 14.000, 430.270],
   ["M9", 14.000, 425.070],
   ["M9", 14.000, 419.870],
+  ["M9", 14.000, 414.670],
   ["M9", 76.400, 76.670],
   ["M9", 76.400, 71.470],
   ["M9", 76.400, 66.270],
@@ -55,15 +58,15 @@ sources.VDD = [
   ["M9", 66.000, 76.670],
   ["M9", 66.000, 71.470],
   ["M9", 66.000, 66.270],
-  ["M9", 76.400, 180.670],
   ["M9", 76.400, 175.470],
   ["M9", 76.400, 170.270],
-  ["M9", 71.200, 180.670],
+  ["M9", 76.400, 165.070],
   ["M9", 71.200, 175.470],
   ["M9", 71.200, 170.270],
-  ["M9", 66.000, 180.670],
+  ["M9", 71.200, 165.070],
   ["M9", 66.000, 175.470],
   ["M9", 66.000, 170.270],
+  ["M9", 66.000, 165.070],
   ["M9", 76.400, 279.470],
   ["M9", 76.400, 274.270],
   ["M9", 76.400, 269.070],
@@ -82,9 +85,6 @@ sources.VDD = [
   ["M9", 66.000, 378.270],
   ["M9", 66.000, 373.070],
   ["M9", 66.000, 367.870],
-  ["M9", 128.400, 29.870],
-  ["M9", 128.400, 24.670],
-  ["M9", 128.400, 19.470],
   ["M9", 123.200, 29.870],
   ["M9", 123.200, 24.670],
   ["M9", 123.200, 19.470],
@@ -94,9 +94,6 @@ sources.VDD = [
   ["M9", 112.800, 29.870],
   ["M9", 112.800, 24.670],
   ["M9", 112.800, 19.470],
-  ["M9", 128.400, 128.670],
-  ["M9", 128.400, 123.470],
-  ["M9", 128.400, 118.270],
   ["M9", 123.200, 128.670],
   ["M9", 123.200, 123.470],
   ["M9", 123.200, 118.270],
@@ -106,9 +103,6 @@ sources.VDD = [
   ["M9", 112.800, 128.670],
   ["M9", 112.800, 123.470],
   ["M9", 112.800, 118.270],
-  ["M9", 128.400, 227.470],
-  ["M9", 128.400, 222.270],
-  ["M9", 128.400, 217.070],
   ["M9", 123.200, 227.470],
   ["M9", 123.200, 222.270],
   ["M9", 123.200, 217.070],
@@ -118,9 +112,6 @@ sources.VDD = [
   ["M9", 112.800, 227.470],
   ["M9", 112.800, 222.270],
   ["M9", 112.800, 217.070],
-  ["M9", 128.400, 326.270],
-  ["M9", 128.400, 321.070],
-  ["M9", 128.400, 315.870],
   ["M9", 123.200, 326.270],
   ["M9", 123.200, 321.070],
   ["M9", 123.200, 315.870],
@@ -130,18 +121,18 @@ sources.VDD = [
   ["M9", 112.800, 326.270],
   ["M9", 112.800, 321.070],
   ["M9", 112.800, 315.870],
-  ["M9", 128.400, 430.270],
-  ["M9", 128.400, 425.070],
-  ["M9", 128.400, 419.870],
   ["M9", 123.200, 430.270],
   ["M9", 123.200, 425.070],
   ["M9", 123.200, 419.870],
+  ["M9", 123.200, 414.670],
   ["M9", 118.000, 430.270],
   ["M9", 118.000, 425.070],
   ["M9", 118.000, 419.870],
+  ["M9", 118.000, 414.670],
   ["M9", 112.800, 430.270],
   ["M9", 112.800, 425.070],
   ["M9", 112.800, 419.870],
+  ["M9", 112.800, 414.670],
   ["M9", 175.200, 76.670],
   ["M9", 175.200, 71.470],
   ["M9", 175.200, 66.270],
@@ -151,15 +142,15 @@ sources.VDD = [
   ["M9", 164.800, 76.670],
   ["M9", 164.800, 71.470],
   ["M9", 164.800, 66.270],
-  ["M9", 175.200, 180.670],
   ["M9", 175.200, 175.470],
   ["M9", 175.200, 170.270],
-  ["M9", 170.000, 180.670],
+  ["M9", 175.200, 165.070],
   ["M9", 170.000, 175.470],
   ["M9", 170.000, 170.270],
-  ["M9", 164.800, 180.670],
+  ["M9", 170.000, 165.070],
   ["M9", 164.800, 175.470],
   ["M9", 164.800, 170.270],
+  ["M9", 164.800, 165.070],
   ["M9", 175.200, 279.470],
   ["M9", 175.200, 274.270],
   ["M9", 175.200, 269.070],
@@ -187,6 +178,9 @@ sources.VDD = [
   ["M9", 216.800, 29.870],
   ["M9", 216.800, 24.670],
   ["M9", 216.800, 19.470],
+  ["M9", 211.600, 29.870],
+  ["M9", 211.600, 24.670],
+  ["M9", 211.600, 19.470],
   ["M9", 227.200, 128.670],
   ["M9", 227.200, 123.470],
   ["M9", 227.200, 118.270],
@@ -196,6 +190,9 @@ sources.VDD = [
   ["M9", 216.800, 128.670],
   ["M9", 216.800, 123.470],
   ["M9", 216.800, 118.270],
+  ["M9", 211.600, 128.670],
+  ["M9", 211.600, 123.470],
+  ["M9", 211.600, 118.270],
   ["M9", 227.200, 227.470],
   ["M9", 227.200, 222.270],
   ["M9", 227.200, 217.070],
@@ -205,6 +202,9 @@ sources.VDD = [
   ["M9", 216.800, 227.470],
   ["M9", 216.800, 222.270],
   ["M9", 216.800, 217.070],
+  ["M9", 211.600, 227.470],
+  ["M9", 211.600, 222.270],
+  ["M9", 211.600, 217.070],
   ["M9", 227.200, 326.270],
   ["M9", 227.200, 321.070],
   ["M9", 227.200, 315.870],
@@ -214,15 +214,25 @@ sources.VDD = [
   ["M9", 216.800, 326.270],
   ["M9", 216.800, 321.070],
   ["M9", 216.800, 315.870],
+  ["M9", 211.600, 326.270],
+  ["M9", 211.600, 321.070],
+  ["M9", 211.600, 315.870],
   ["M9", 227.200, 430.270],
   ["M9", 227.200, 425.070],
   ["M9", 227.200, 419.870],
+  ["M9", 227.200, 414.670],
   ["M9", 222.000, 430.270],
   ["M9", 222.000, 425.070],
   ["M9", 222.000, 419.870],
+  ["M9", 222.000, 414.670],
   ["M9", 216.800, 430.270],
   ["M9", 216.800, 425.070],
   ["M9", 216.800, 419.870],
+  ["M9", 216.800, 414.670],
+  ["M9", 211.600, 430.270],
+  ["M9", 211.600, 425.070],
+  ["M9", 211.600, 419.870],
+  ["M9", 211.600, 414.670],
   ["M9", 274.000, 76.670],
   ["M9", 274.000, 71.470],
   ["M9", 274.000, 66.270],
@@ -232,15 +242,15 @@ sources.VDD = [
   ["M9", 263.600, 76.670],
   ["M9", 263.600, 71.470],
   ["M9", 263.600, 66.270],
-  ["M9", 274.000, 180.670],
   ["M9", 274.000, 175.470],
   ["M9", 274.000, 170.270],
-  ["M9", 268.800, 180.670],
+  ["M9", 274.000, 165.070],
   ["M9", 268.800, 175.470],
   ["M9", 268.800, 170.270],
-  ["M9", 263.600, 180.670],
+  ["M9", 268.800, 165.070],
   ["M9", 263.600, 175.470],
   ["M9", 263.600, 170.270],
+  ["M9", 263.600, 165.070],
   ["M9", 274.000, 279.470],
   ["M9", 274.000, 274.270],
   ["M9", 274.000, 269.070],
@@ -298,48 +308,51 @@ sources.VDD = [
   ["M9", 326.000, 430.270],
   ["M9", 326.000, 425.070],
   ["M9", 326.000, 419.870],
+  ["M9", 326.000, 414.670],
   ["M9", 320.800, 430.270],
   ["M9", 320.800, 425.070],
   ["M9", 320.800, 419.870],
+  ["M9", 320.800, 414.670],
   ["M9", 315.600, 430.270],
   ["M9", 315.600, 425.070],
   ["M9", 315.600, 419.870],
-  ["M9", 378.000, 76.670],
-  ["M9", 378.000, 71.470],
-  ["M9", 378.000, 66.270],
+  ["M9", 315.600, 414.670],
   ["M9", 372.800, 76.670],
   ["M9", 372.800, 71.470],
   ["M9", 372.800, 66.270],
   ["M9", 367.600, 76.670],
   ["M9", 367.600, 71.470],
   ["M9", 367.600, 66.270],
-  ["M9", 378.000, 180.670],
-  ["M9", 378.000, 175.470],
-  ["M9", 378.000, 170.270],
-  ["M9", 372.800, 180.670],
+  ["M9", 362.400, 76.670],
+  ["M9", 362.400, 71.470],
+  ["M9", 362.400, 66.270],
   ["M9", 372.800, 175.470],
   ["M9", 372.800, 170.270],
-  ["M9", 367.600, 180.670],
+  ["M9", 372.800, 165.070],
   ["M9", 367.600, 175.470],
   ["M9", 367.600, 170.270],
-  ["M9", 378.000, 279.470],
-  ["M9", 378.000, 274.270],
-  ["M9", 378.000, 269.070],
+  ["M9", 367.600, 165.070],
+  ["M9", 362.400, 175.470],
+  ["M9", 362.400, 170.270],
+  ["M9", 362.400, 165.070],
   ["M9", 372.800, 279.470],
   ["M9", 372.800, 274.270],
   ["M9", 372.800, 269.070],
   ["M9", 367.600, 279.470],
   ["M9", 367.600, 274.270],
   ["M9", 367.600, 269.070],
-  ["M9", 378.000, 378.270],
-  ["M9", 378.000, 373.070],
-  ["M9", 378.000, 367.870],
+  ["M9", 362.400, 279.470],
+  ["M9", 362.400, 274.270],
+  ["M9", 362.400, 269.070],
   ["M9", 372.800, 378.270],
   ["M9", 372.800, 373.070],
   ["M9", 372.800, 367.870],
   ["M9", 367.600, 378.270],
   ["M9", 367.600, 373.070],
   ["M9", 367.600, 367.870],
+  ["M9", 362.400, 378.270],
+  ["M9", 362.400, 373.070],
+  ["M9", 362.400, 367.870],
   ["M9", 424.800, 29.870],
   ["M9", 424.800, 24.670],
   ["M9", 424.800, 19.470],
@@ -379,12 +392,15 @@ sources.VDD = [
   ["M9", 424.800, 430.270],
   ["M9", 424.800, 425.070],
   ["M9", 424.800, 419.870],
+  ["M9", 424.800, 414.670],
   ["M9", 419.600, 430.270],
   ["M9", 419.600, 425.070],
   ["M9", 419.600, 419.870],
+  ["M9", 419.600, 414.670],
   ["M9", 414.400, 430.270],
   ["M9", 414.400, 425.070],
   ["M9", 414.400, 419.870],
+  ["M9", 414.400, 414.670],
 ]
 sources.VSS = [
   ["M9", 27.000, 79.270],
@@ -414,15 +430,15 @@ sources.VSS = [
   ["M9", 16.600, 276.870],
   ["M9", 16.600, 271.670],
   ["M9", 16.600, 266.470],
-  ["M9", 27.000, 380.870],
   ["M9", 27.000, 375.670],
   ["M9", 27.000, 370.470],
-  ["M9", 21.800, 380.870],
+  ["M9", 27.000, 365.270],
   ["M9", 21.800, 375.670],
   ["M9", 21.800, 370.470],
-  ["M9", 16.600, 380.870],
+  ["M9", 21.800, 365.270],
   ["M9", 16.600, 375.670],
   ["M9", 16.600, 370.470],
+  ["M9", 16.600, 365.270],
   ["M9", 73.800, 27.270],
   ["M9", 73.800, 22.070],
   ["M9", 73.800, 16.870],
@@ -432,15 +448,12 @@ sources.VSS = [
   ["M9", 63.400, 27.270],
   ["M9", 63.400, 22.070],
   ["M9", 63.400, 16.870],
-  ["M9", 73.800, 131.270],
   ["M9", 73.800, 126.070],
   ["M9", 73.800, 120.870],
   ["M9", 73.800, 115.670],
-  ["M9", 68.600, 131.270],
   ["M9", 68.600, 126.070],
   ["M9", 68.600, 120.870],
   ["M9", 68.600, 115.670],
-  ["M9", 63.400, 131.270],
   ["M9", 63.400, 126.070],
   ["M9", 63.400, 120.870],
   ["M9", 63.400, 115.670],
@@ -498,63 +511,60 @@ sources.VSS = [
   ["M9", 115.400, 276.870],
   ["M9", 115.400, 271.670],
   ["M9", 115.400, 266.470],
-  ["M9", 125.800, 380.870],
   ["M9", 125.800, 375.670],
   ["M9", 125.800, 370.470],
-  ["M9", 120.600, 380.870],
+  ["M9", 125.800, 365.270],
   ["M9", 120.600, 375.670],
   ["M9", 120.600, 370.470],
-  ["M9", 115.400, 380.870],
+  ["M9", 120.600, 365.270],
   ["M9", 115.400, 375.670],
   ["M9", 115.400, 370.470],
-  ["M9", 177.800, 27.270],
-  ["M9", 177.800, 22.070],
-  ["M9", 177.800, 16.870],
+  ["M9", 115.400, 365.270],
   ["M9", 172.600, 27.270],
   ["M9", 172.600, 22.070],
   ["M9", 172.600, 16.870],
   ["M9", 167.400, 27.270],
   ["M9", 167.400, 22.070],
   ["M9", 167.400, 16.870],
-  ["M9", 177.800, 131.270],
-  ["M9", 177.800, 126.070],
-  ["M9", 177.800, 120.870],
-  ["M9", 177.800, 115.670],
-  ["M9", 172.600, 131.270],
+  ["M9", 162.200, 27.270],
+  ["M9", 162.200, 22.070],
+  ["M9", 162.200, 16.870],
   ["M9", 172.600, 126.070],
   ["M9", 172.600, 120.870],
   ["M9", 172.600, 115.670],
-  ["M9", 167.400, 131.270],
   ["M9", 167.400, 126.070],
   ["M9", 167.400, 120.870],
   ["M9", 167.400, 115.670],
-  ["M9", 177.800, 230.070],
-  ["M9", 177.800, 224.870],
-  ["M9", 177.800, 219.670],
+  ["M9", 162.200, 126.070],
+  ["M9", 162.200, 120.870],
+  ["M9", 162.200, 115.670],
   ["M9", 172.600, 230.070],
   ["M9", 172.600, 224.870],
   ["M9", 172.600, 219.670],
   ["M9", 167.400, 230.070],
   ["M9", 167.400, 224.870],
   ["M9", 167.400, 219.670],
-  ["M9", 177.800, 328.870],
-  ["M9", 177.800, 323.670],
-  ["M9", 177.800, 318.470],
+  ["M9", 162.200, 230.070],
+  ["M9", 162.200, 224.870],
+  ["M9", 162.200, 219.670],
   ["M9", 172.600, 328.870],
   ["M9", 172.600, 323.670],
   ["M9", 172.600, 318.470],
   ["M9", 167.400, 328.870],
   ["M9", 167.400, 323.670],
   ["M9", 167.400, 318.470],
-  ["M9", 177.800, 427.670],
-  ["M9", 177.800, 422.470],
-  ["M9", 177.800, 417.270],
+  ["M9", 162.200, 328.870],
+  ["M9", 162.200, 323.670],
+  ["M9", 162.200, 318.470],
   ["M9", 172.600, 427.670],
   ["M9", 172.600, 422.470],
   ["M9", 172.600, 417.270],
   ["M9", 167.400, 427.670],
   ["M9", 167.400, 422.470],
   ["M9", 167.400, 417.270],
+  ["M9", 162.200, 427.670],
+  ["M9", 162.200, 422.470],
+  ["M9", 162.200, 417.270],
   ["M9", 224.600, 79.270],
   ["M9", 224.600, 74.070],
   ["M9", 224.600, 68.870],
@@ -582,15 +592,15 @@ sources.VSS = [
   ["M9", 214.200, 276.870],
   ["M9", 214.200, 271.670],
   ["M9", 214.200, 266.470],
-  ["M9", 224.600, 380.870],
   ["M9", 224.600, 375.670],
   ["M9", 224.600, 370.470],
-  ["M9", 219.400, 380.870],
+  ["M9", 224.600, 365.270],
   ["M9", 219.400, 375.670],
   ["M9", 219.400, 370.470],
-  ["M9", 214.200, 380.870],
+  ["M9", 219.400, 365.270],
   ["M9", 214.200, 375.670],
   ["M9", 214.200, 370.470],
+  ["M9", 214.200, 365.270],
   ["M9", 276.600, 27.270],
   ["M9", 276.600, 22.070],
   ["M9", 276.600, 16.870],
@@ -600,15 +610,12 @@ sources.VSS = [
   ["M9", 266.200, 27.270],
   ["M9", 266.200, 22.070],
   ["M9", 266.200, 16.870],
-  ["M9", 276.600, 131.270],
   ["M9", 276.600, 126.070],
   ["M9", 276.600, 120.870],
   ["M9", 276.600, 115.670],
-  ["M9", 271.400, 131.270],
   ["M9", 271.400, 126.070],
   ["M9", 271.400, 120.870],
   ["M9", 271.400, 115.670],
-  ["M9", 266.200, 131.270],
   ["M9", 266.200, 126.070],
   ["M9", 266.200, 120.870],
   ["M9", 266.200, 115.670],
@@ -666,15 +673,15 @@ sources.VSS = [
   ["M9", 313.000, 276.870],
   ["M9", 313.000, 271.670],
   ["M9", 313.000, 266.470],
-  ["M9", 323.400, 380.870],
   ["M9", 323.400, 375.670],
   ["M9", 323.400, 370.470],
-  ["M9", 318.200, 380.870],
+  ["M9", 323.400, 365.270],
   ["M9", 318.200, 375.670],
   ["M9", 318.200, 370.470],
-  ["M9", 313.000, 380.870],
+  ["M9", 318.200, 365.270],
   ["M9", 313.000, 375.670],
   ["M9", 313.000, 370.470],
+  ["M9", 313.000, 365.270],
   ["M9", 375.400, 27.270],
   ["M9", 375.400, 22.070],
   ["M9", 375.400, 16.870],
@@ -684,15 +691,12 @@ sources.VSS = [
   ["M9", 365.000, 27.270],
   ["M9", 365.000, 22.070],
   ["M9", 365.000, 16.870],
-  ["M9", 375.400, 131.270],
   ["M9", 375.400, 126.070],
   ["M9", 375.400, 120.870],
   ["M9", 375.400, 115.670],
-  ["M9", 370.200, 131.270],
   ["M9", 370.200, 126.070],
   ["M9", 370.200, 120.870],
   ["M9", 370.200, 115.670],
-  ["M9", 365.000, 131.270],
   ["M9", 365.000, 126.070],
   ["M9", 365.000, 120.870],
   ["M9", 365.000, 115.670],
@@ -732,6 +736,9 @@ sources.VSS = [
   ["M9", 417.000, 79.270],
   ["M9", 417.000, 74.070],
   ["M9", 417.000, 68.870],
+  ["M9", 411.800, 79.270],
+  ["M9", 411.800, 74.070],
+  ["M9", 411.800, 68.870],
   ["M9", 427.400, 178.070],
   ["M9", 427.400, 172.870],
   ["M9", 427.400, 167.670],
@@ -741,6 +748,9 @@ sources.VSS = [
   ["M9", 417.000, 178.070],
   ["M9", 417.000, 172.870],
   ["M9", 417.000, 167.670],
+  ["M9", 411.800, 178.070],
+  ["M9", 411.800, 172.870],
+  ["M9", 411.800, 167.670],
   ["M9", 427.400, 276.870],
   ["M9", 427.400, 271.670],
   ["M9", 427.400, 266.470],
@@ -750,13 +760,19 @@ sources.VSS = [
   ["M9", 417.000, 276.870],
   ["M9", 417.000, 271.670],
   ["M9", 417.000, 266.470],
-  ["M9", 427.400, 380.870],
+  ["M9", 411.800, 276.870],
+  ["M9", 411.800, 271.670],
+  ["M9", 411.800, 266.470],
   ["M9", 427.400, 375.670],
   ["M9", 427.400, 370.470],
-  ["M9", 422.200, 380.870],
+  ["M9", 427.400, 365.270],
   ["M9", 422.200, 375.670],
   ["M9", 422.200, 370.470],
-  ["M9", 417.000, 380.870],
+  ["M9", 422.200, 365.270],
   ["M9", 417.000, 375.670],
   ["M9", 417.000, 370.470],
+  ["M9", 417.000, 365.270],
+  ["M9", 411.800, 375.670],
+  ["M9", 411.800, 370.470],
+  ["M9", 411.800, 365.270],
 ]

@@ -32,7 +32,7 @@ unless another run is named; records are in `runs/`. The hand-off views come fro
 | Partition utilization | 53% | 53.2% | `make targets` in `r03-release-1.0` |
 | Partition die area | <= 20,673 um2 | 20,672 um2 | sign-off goals, `r03-release-1.0` |
 | Plain channels | <= 12 um | 10.1 um | `make targets` in `r03-release-1.0` |
-| Static IR, top share at 1.0 x | <= 1.6% | 0.53% | sign-off ir, `r03-release-1.0` |
+| Static IR, top share at 1.0 x | <= 1.6% | 0.54% at the floorplan's feed points (0.53% in the release run, at stale ones; see Open) | `signoff run --only ir` on the `r03-release-1.0` layouts |
 | Static IR, partition share at 1.0 x | <= 0.8% | 0.66% | sign-off ir, `r03-release-1.0` |
 | Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.30%, SRAMs 30.4% of the power (maps: [VDD](runs/images/flat_ir_VDD.png), [VSS](runs/images/flat_ir_VSS.png)) | `make flat-ir` in `r03-release-1.0` |
 | Lane latency, SRAM read to last beat | <= 36 cycles | 31 | `make lane-latency` in `r03-release-1.0` |
@@ -73,6 +73,10 @@ Open:
   registers are clocked early and the mean follows them.
 - The flow's own final report reads top hold -3.1 ps at FF, because a stage times both
   corners in one session with one reference register; sign-off times one corner a session.
+- The top's sign-off IR check in `r03-release-1.0` fed the grid at a committed table of
+  feed points from an earlier floorplan (384 VDD points, some off the pads), not at the 400
+  VDD and 372 VSS points that the release floorplan writes. The table now holds the
+  floorplan's points; on the release layouts, `signoff run --only ir` with it (a check, not a sign-off run) passes at 0.54% VDD and 0.51% VSS, against 0.53% and 0.51% before.
 - One surviving mutant (a clock-gate enable of a write-back slot) cannot change any output;
   it is listed in the bench record, not answered by a test.
 - DRC runs on sampled windows. At the partition four draws cover 108 of its 231 windows,
