@@ -12,7 +12,7 @@ carries the parameter set to the partitions over a register ring.
 
 This is release 1.0. A `make signoff` from a clean checkout of commit 6fdf220 built both
 levels and gave SIGNOFF PASS on each, and `signoff run --release` then passed on the same
-layouts at both levels (run `r03-release-1.0`). Every figure below comes from that run
+layouts at both levels at commit 865f098, tagged `v1.0` (run `r03-release-1.0`). Every figure below comes from that run
 unless another run is named; records are in `runs/`. The hand-off views come from
 `make handoff`, and the integration notes are in [doc/integration.rst](doc/integration.rst).
 
