@@ -9,12 +9,14 @@ scripts/reset_x.sh [CASE] [OUT_DIR]
 Four-state simulation of the cluster RTL through reset, with both resets released together
 and each one first. CASE is a file of extra plusargs for the testbench, one a line. They come
 first, so they win over the release times of each run. OUT_DIR holds the logs
-(build/checks/reset_x). SIM4 names the simulator's wrapper (tools/sim4.sh).
+(build/checks/reset_x). SIM4 names the simulator's wrapper (tools/sim4.sh), and RTL_DIR the
+RTL (rtl).
 EOF
     exit 0 ;;
 esac
 
 cd "$(dirname "$0")/.."
+rtl=${RTL_DIR:-rtl}
 case_file=${1:-}
 out=${2:-build/checks/reset_x}
 sim4=${SIM4:-tools/sim4.sh}
@@ -27,8 +29,8 @@ fi
 
 # FILE LIST
 {
-  echo rtl/opu_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/opu_pkg.sv$'
+  echo "$rtl/opu_pkg.sv"
+  ls "$rtl"/*.sv | grep -v "^$rtl/opu_pkg.sv\$"
   echo sim/fakeram_256x64.v
   echo sim/icg_cell.v
   echo scripts/reset_x_tb.sv
