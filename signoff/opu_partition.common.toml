@@ -1,0 +1,107 @@
+# PORT BUDGETS
+# Derived from the top's register slices, see the specification, section Partition port budgets.
+[[timing.port]]
+name = "fill_peek_*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_ready"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_ready"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/opu_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opu_partition.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[power]
+workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the cluster's scan interface, and nothing inside it has a reset bypass to steer"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.armed_q", "u_control.busy_q", "u_control.fill_error_q", "u_control.param_error_q", "u_control.step_done_q", "u_param_regs.commit_count[0]"]
+reason = "status levels read over the ring, and the commit flag, which toggles once for each commit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_param_regs.u_ring_level_sync.stage0_q"]
+reason = "the ring reset as a level on the core side of the commit crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_param_regs.u_core_level_sync.stage0_q"]
+reason = "the core reset as a level on the ring side of the commit crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_param_regs.seed_tag", "u_param_regs.seed_shadow", "u_param_regs.row_count_shadow", "u_param_regs.lr_t_shadow", "u_param_regs.eps_t_shadow", "u_param_regs.decay_shadow", "u_param_regs.c1_shadow", "u_param_regs.c2_shadow"]
+reason = "shadow registers hold from their ring writes until after the commit, and the working registers take them only on a change of the synchronized commit flag"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied to the partition index at the top"
