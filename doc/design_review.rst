@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had only the requirements and the plan, in two
+The plan of release 1.0 was reviewed by readers who had only the requirements and the plan, in two
 rounds. Each row gives the failing case, its severity, the fix in the specification or
 the reason for none, and the bench run, script or flow run that covers it. Bench runs are
 named by their plusargs (``test=NAME``) and run in ``make bench`` and in CI.
@@ -205,3 +205,67 @@ Second round
      - During either reset, and for 4 cycles after both are released, the last-seen bit
        is loaded from the synchronized flag and no change is detected.
      - ``test=core_reset``, ``test=ring_reset``
+
+Release 1.1 change
+------------------
+
+The gradient guard of release 1.1 was reviewed before it was made, and the review gave four
+findings. Its bench runs are those of the 1.1 bench, which make builds from the patched copy
+of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-01
+     - A guard on infinity and NaN alone misses finite gradients of 2^64 or more, whose
+       square overflows and turns v into +inf one step later.
+     - Serious
+     - The guard takes every gradient with an exponent field of 191 or more as +0.
+     - ``test=edge_values`` (guard sequence, two steps), model tests
+       (``tests/model/test_guard.py``)
+   * - EC-02
+     - Sign-off's equivalence compares the final netlist with the synthesized one, which
+       after a functional change must be the resynthesized RTL. A frozen start at the
+       filled database fails placement, since the new cells displace fill.
+     - Serious
+     - Make synthesizes the patched copy, and the ECO configuration names that netlist.
+       New registers take that synthesis's names. The frozen start is the routed database
+       before fill.
+     - Equivalence, gate simulation and frozen-start checks of the ECO configurations
+       (``opu_partition-eco``, ``opu_cluster-eco``)
+   * - EC-03
+     - The new flops can break the scan rules. A synchronizer's first stage must not be a
+       scan flop, the partition has exactly eight chains, and the top's chains are fixed.
+     - Moderate
+     - The new flops join existing chains of their clock domain under the 1.0 rules. The
+       ECO stage traces the chains and logs the new lengths, which the scan shift check
+       reads.
+     - Scan shift through every chain of both levels (``make eco-own-checks``), crossings
+       check of the ECO configurations
+   * - EC-04
+     - The host can repeat a step with zeroed elements, which updates every other element
+       twice, or wait for the flag to decide whether to skip a step, which it cannot read
+       in time.
+     - Moderate
+     - The step is applied in full and must not be repeated. The flag belongs to the last
+       ``step_arm`` and still reads after a rejected start. A host that skips steps checks
+       its gradients before ``START``.
+     - Interface document (Step protocol, Zeroed gradients), guard sequence of
+       ``test=edge_values`` (flag read after the record, after a rejected start and after
+       the next ``step_arm``)
+
+The guard sequence gives the gradients 0x5F80, 0x7F7F, +inf, -inf, NaNs with several
+fractions and 0x5F7F (not guarded). They are placed at the first and the last element of a
+row set, in both staging halves, in consecutive row sets and at two partitions at once,
+over two steps. Every element written back is checked against the patched reference model,
+and STATUS bit 5 is read over the ring before, during and after the step. Six broken copies
+of the RTL each fail the run: threshold 192, threshold 190, guard removed, guard on the
+squarer only, flag not cleared at ``step_arm``, and flag never set. A flag set without a
+valid element cannot be told apart, because the staging RAM feeds zeros into the lane
+between elements.

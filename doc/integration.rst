@@ -10,7 +10,38 @@ interface document (Tupira-OPU interface), and the floorplan, clocking and power
 specification (Tupira-OPU specification).
 
 Every measured figure in these notes comes from the release run ``r03-release-1.0``, which
-built both levels from a clean clone and ran sign-off and the project's own checks on them.
+built both levels from a clean clone and ran sign-off and the project's own checks on them,
+except the ECO and scan figures of release 1.1, which come from run ``e01-eco-1.1``. A figure
+that names run ``r03-release-1.0`` is that of release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the gradient guard to the partition's lane and the flag ``grad_zeroed`` in
+bit 5 of the partition's STATUS register (Tupira-OPU interface, sections Zeroed gradients
+and Partition registers). Ports, pins, outline, pipeline depth, lane latency, throughput,
+the completion records and the whole top (netlist, placement and wires) are those of
+release 1.0.
+
+The release is an ECO on the frozen, routed 1.0 partition database before fill. The RTL
+change and the change to the bench and reference model are kept as patches
+(``eco/rtl.patch``, ``eco/bench.patch``), which make applies to a copy of the sources in the
+build folder. The synthesis of that copy is the ECO's reference netlist. The ECO stage
+(``flow/partition/eco.tcl``) adds 50 cells by netlist edits that find their objects by
+query, 47 logic cells and these 3 flops (run ``e01-eco-1.1``):
+
+* ``u_control.grad_zeroed_q``, a scan flop in a ``core_clk`` chain;
+* ``u_param_regs.g_status[5].u_sync.stage0_q``, a plain flop, as is every synchronizer's
+  first stage;
+* ``u_param_regs.g_status[5].u_sync.stage1_q``, a scan flop in ``ring_clk`` chain 7.
+
+No cell of the start database was moved. A metal-only ECO was not possible, because 1.0 has
+no spare cells. Only the partition's GDS and views change, and the merged GDS of the cluster
+is rebuilt with them.
+
+The hand-off views of 1.1 come from the ECO layouts. ``make handoff-collect`` runs on the
+ECO folders, and ``make eco-own-checks`` gathers the views into ``build/handoff_eco/``, in
+the same form as ``build/handoff/`` below.
 
 Hand-off views
 --------------
@@ -739,7 +770,7 @@ reset synchronizers and the first stages of the clock domain synchronizers. A ch
 one clock. The scan flops of the kit have an inverting output, so a chain inverts the data
 once for each flop.
 
-.. list-table:: Chains (run ``r03-release-1.0``, stitch logs)
+.. list-table:: Chains (run ``e01-eco-1.1``, chain trace of the ECO stage and scan shift check)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -749,11 +780,11 @@ once for each flop.
    * - 8p to 8p+6
      - ``u_part{p}`` chains 0 to 6
      - ``core_clk``
-     - 971 or 972
+     - 971 (chain 0) or 972
    * - 8p+7
      - ``u_part{p}`` chain 7
      - ``ring_clk``
-     - 234
+     - 235
    * - 64 to 70
      - Top chains
      - ``core_clk``
@@ -770,9 +801,15 @@ Hold both resets high while the chains shift, since the partition is timed in sh
 resets held inactive. In ``func``, ``scan_en`` and ``test_mode`` must be low, and the scan
 ports are held still.
 
-The scan shift check flushed every chain of the stitched netlists, with ``scan_en`` and
-``test_mode`` high and both clocks on one 100 MHz clock, and found each chain's length equal
-to its stitch log (run ``r03-release-1.0``: 72 of 72 chains, 61,954 flops shifted).
+In release 1.1 one ``core_clk`` chain of each partition gained the flag flop and chain 7
+gained the flag's second synchronizer stage, so each partition has two scan flops more than
+in 1.0. The top's chains are unchanged, and no chain runs through a synchronizer's first
+stage.
+
+The scan shift check of ``make eco-own-checks`` flushed every chain of both levels, with
+``scan_en`` and ``test_mode`` high and both clocks on one 100 MHz clock, and found each
+chain's length equal to the length that the ECO stage logged (run ``e01-eco-1.1``: 72 of 72
+chains, 61,970 flops shifted, against 61,954 in release 1.0).
 
 Estimates and checks not run
 ----------------------------

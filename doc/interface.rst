@@ -2,9 +2,9 @@ Tupira-OPU interface
 ====================
 
 This document states what is seen at the ports and registers of ``opu_cluster`` and of
-its hardened partition ``opu_partition``. It is the reference for the testbench and for
-integration. The architecture and the derivation of sizes and budgets are in the
-specification (``doc/spec.rst``).
+its hardened partition ``opu_partition`` in release 1.1. It is the reference for the
+testbench and for integration. The architecture and the derivation of sizes and budgets are
+in the specification.
 
 Clocks, resets and modes
 ------------------------
@@ -374,6 +374,23 @@ A start command is held (``cmd_ready`` low) from the start until its record has 
 posted. Fills offered before a partition is armed wait at the port with ``fill_ready``
 low, so the row sets of step t+1 never use step t's parameters.
 
+Zeroed gradients
+~~~~~~~~~~~~~~~~
+
+A gradient element of 2^64 or more, infinity or NaN is taken by the lane as +0 (see Lane
+arithmetic). It does not stop the step, and the completion record does not report it.
+Every partition that took such an element in the step sets ``grad_zeroed`` (STATUS bit 5),
+which the host reads at each partition node, since a read to node 9 is not served. The
+host must keep to these rules:
+
+* A step with zeroed elements has been applied in full and must not be repeated. A repeat
+  would update every other element of its row sets a second time.
+* The flag belongs to the last ``step_arm``. It still reads after the record, and after a
+  start that was rejected, until the next ``step_arm`` clears it.
+* The flag is complete only once every row set of the step has been written back, so a
+  host that skips a step on overflow cannot use it for that decision. Such a host must
+  check its gradients before ``START``.
+
 Commands
 --------
 
@@ -590,8 +607,8 @@ Partition registers
    * - 0x08
      - ``STATUS``
      - R
-     - [0] step_done, [1] busy, [2] fill_error, [3] armed, [4] param_error, each
-       synchronized to ``ring_clk``
+     - [0] step_done, [1] busy, [2] fill_error, [3] armed, [4] param_error,
+       [5] grad_zeroed, each synchronized to ``ring_clk``
    * - 0x09
      - ``CONFIG``
      - R
@@ -599,6 +616,12 @@ Partition registers
 
 Unlisted addresses read 0 and ignore writes. Registers 0x00 to 0x06 are shadow registers
 on ``ring_clk``, cleared by ``ring_rst_n``. Bits not listed read 0.
+
+``grad_zeroed`` is set by the ``core_clk`` edge at which a lane takes a valid element
+whose gradient is guarded (see Lane arithmetic). It is held until the next ``step_arm``
+and cleared by ``core_rst_n``. Like the other STATUS bits it passes a two-flop
+synchronizer to ``ring_clk``, so a read shows it a few ``ring_clk`` cycles late, and it
+reads 0 while the core domain is in reset.
 
 Head registers (node 8): 0x00 ``CONFIG`` reads 8 in [3:0] (partitions) and LANES in
 [5:4]; 0x01 ``RECORD`` reads the last posted completion record, or 0 after a reset of
@@ -640,6 +663,11 @@ Notation: BF16 is 1 sign, 8 exponent and 7 fraction bits, FP32 is IEEE single.
   Infinity minus infinity is NaN.
 * Every subnormal operand is read as zero of the same sign. Every NaN result is the
   canonical NaN (0x7FC00000 in FP32, 0x7FC0 in BF16).
+
+Before any use, a gradient g whose exponent field (bits [14:7]) is 191 or more is replaced
+by +0, and the element is computed as below with g = +0. This covers every magnitude of
+2^64 or more, infinity and NaN of either sign. 0x5F7F (exponent field 190) is not guarded.
+A non-finite w, m or v is never replaced.
 
 For one element with operands w, g, m and v (BF16), and parameters c1, c2, d (BF16),
 lr_t and eps_t (FP32), with lr = bf16(lr_t):
@@ -734,3 +762,14 @@ Requests that meet
   step is in flight.
 * ``step_arm`` and a commit in one cycle: cannot occur, since the sequencer arms only
   after the commit has returned to the head.
+* ``step_arm`` and a guarded element in one cycle (a set and a clear of ``grad_zeroed``):
+  cannot occur, since ``step_arm`` follows the last write-back of the step. The assertion
+  ``a_guard_arm`` in the partition's control fails any simulation in which they meet.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 had no gradient guard. A gradient of 2^64 or more, infinity or NaN went
+through the lane arithmetic unchanged and left NaN in the element's weight and moments,
+at once or one step later. STATUS bit 5 read 0. Every port, command, record and timing
+figure of this document is unchanged.

@@ -8,7 +8,8 @@ stack's 32 channels. It takes DRAM row bursts of weight, gradient and both momen
 stages them in SRAM, runs them through its update lane and streams the new weight and
 moments back. The top decodes commands from the die's PIM controller, derives the
 bias-corrected learning rate, carries the parameter set to the partitions over the
-register ring and reports completion.
+register ring and reports completion. This document describes release 1.1, which adds a
+guard against overflowed gradients to the lane and a flag for it to the partition's status.
 
 The design is built in ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. What is seen at
 the ports and registers, including the exact arithmetic, is in the interface document.
@@ -54,7 +55,7 @@ out through the write-back packer.
    * - Unit
      - Function
    * - ``update_lane``
-     - AdamW pipeline, one element a cycle, BF16 multiplies and FP32 adds
+     - AdamW pipeline, one element a cycle, BF16 multiplies and FP32 adds, gradient guard
    * - ``stochastic_round``
      - FP32 to BF16 with 16 random bits below the BF16 LSB
    * - ``lane_lfsr``
@@ -72,7 +73,8 @@ out through the write-back packer.
    * - ``ring_node``, ``param_regs``
      - Register ring node, shadow and working parameter registers, commit crossing
    * - ``part_control``
-     - Arming, finished count, ``step_done``, ``busy``, ``fill_error``, ``param_error``
+     - Arming, finished count, ``step_done``, ``busy``, ``fill_error``, ``param_error``,
+       ``grad_zeroed``
 
 Staging layout
 ~~~~~~~~~~~~~~
@@ -112,7 +114,7 @@ cycle with the first cycle of h x p1.
    * - Lane stages
      - Step
    * - 1
-     - c1 m and c2 v
+     - c1 m and c2 v, gradient guard
    * - 2, 3
      - m - c1 m and v - c2 v; g^2 rounded, then c1 g and c2 g^2
    * - 4, 5
@@ -157,6 +159,32 @@ The latency is counted from the clock edge that performs the SRAM read of an ele
 the first cycle in which the last result beat of its group (the second moment) is valid at
 the partition's write-back port, with ``wb_ready`` high. At two lanes the packing wait is
 6 cycles.
+
+Gradient guard
+~~~~~~~~~~~~~~
+
+Mixed-precision training with dynamic loss scaling can deliver a gradient that has
+overflowed. The lane therefore takes a gradient element as +0 before any use when its BF16
+exponent field (bits 14:7) is 191 or more, that is a magnitude of 2^64 or more, infinity or
+NaN. The finite range is guarded as well because g^2 overflows there and poisons the second
+moment one step later. For example g = 0x5F80 with v = 0 and c2 near 0.001 gives
+v' = +inf. The largest gradient that passes unchanged is 0x5F7F (exponent field 190).
+
+A guarded element is updated exactly as the lane arithmetic gives for g = +0. Its moments
+decay, and its weight takes the decay and the step of the decayed moments. A non-finite w,
+m or v is not guarded and behaves as in release 1.0.
+
+The guard is decoded from the gradient as it enters the lane. The first stage's gradient
+register (``s1_g``) takes +0, and the squarer's stage register takes the class zero with its
+NaN and infinity flags cleared, so g^2 = +0. The multipliers' operands and the other
+stage-1 data paths are unchanged, so the pipeline depth, the lane latency of 31 cycles and
+the throughput are those of release 1.0.
+
+Each guarded element that the lane takes sets ``grad_zeroed`` in ``part_control``. The flag
+is held until the next ``step_arm`` and cleared by ``core_rst_n``. It reaches STATUS bit 5
+on ``ring_clk`` through a two-flop synchronizer, like the other status bits. A set and a
+clear cannot meet, since ``step_arm`` follows the last write-back of the step. The
+assertion ``a_guard_arm`` in ``part_control`` fails any simulation in which they do.
 
 Write-back buffer
 ~~~~~~~~~~~~~~~~~
@@ -409,3 +437,15 @@ Budgets
      - top 1.6%, partition 0.8%
    * - Vt mix
      - SLVT at most 32% of instances, LVT otherwise
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 had no gradient guard. A gradient element of infinity or NaN turned that
+element's m, v and w into NaN, which stayed in the optimizer state for every later step
+without any sign to the host. A finite gradient of 2^64 or more did the same one step later,
+through the overflow of g^2. STATUS bit 5 read 0.
+
+Ports, pins, pipeline depth, lane latency, throughput, the completion records and the whole
+top are unchanged. Release 1.1 is built as an ECO on the routed 1.0 partition, as described
+in the integration notes (Tupira-OPU integration notes, section Release 1.1).
