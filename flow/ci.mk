@@ -1,25 +1,36 @@
 # CHECKS ON EVERY LANDING
-.PHONY: ci model-tests function-partition function-cluster gate-partition gate-partition-bad \
-	early-partition early-cluster
+.PHONY: ci model-tests function-partition function-cluster function-eco-partition function-eco-cluster \
+	gate-partition gate-partition-bad early-partition early-cluster
 
 CI_OUT := build/ci
 SIGNOFF_JOBS := 12
 
-ci: model-tests function-cluster function-partition gate-partition gate-partition-bad \
+ci: model-tests function-cluster function-partition function-eco-cluster function-eco-partition \
+	gate-partition gate-partition-bad \
 	check-partition check-partition-bad equiv-partition equiv-partition-bad \
 	early-partition early-cluster
 
-model-tests:
+model-tests: eco-sources
 	python3 -m pytest tests/model -q
+	python3 -m pytest $(ECO_SOURCES)/tests/model -q
 
 # FUNCTION
-# lock, design, bench and mutants at both levels, and coverage over the whole RTL at the top. A
-# run that fails stays listed in signoff/pending.
+# The ECO's configurations hold the released function (1.1): lock, design, bench and mutants at
+# both levels, and coverage over the whole RTL at the top. The 1.0 configurations keep lock and
+# design. A run that fails stays listed in the pending list.
 function-cluster:
-	signoff run signoff/opu_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-cluster
+	signoff run signoff/opu_cluster.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-cluster
 
 function-partition:
-	signoff run signoff/opu_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-partition
+	signoff run signoff/opu_partition.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-partition
+
+function-eco-cluster: eco-sources
+	signoff run signoff/opu_cluster_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-eco-cluster
+
+function-eco-partition: eco-sources
+	signoff run signoff/opu_partition_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-eco-partition
 
 # GLOBAL PLACEMENT GATE
 # The stitched placement of the partition: no unconstrained endpoint, no constraint that

@@ -6,7 +6,7 @@
 # rules in the ECO folder. The top keeps its 1.0 database, and only its GDS and timing views
 # take the new partition.
 .PHONY: eco eco-sources synth-eco-partition eco-partition eco-cluster eco-own-checks \
-	signoff-eco-partition signoff-eco-cluster signoff-eco
+	signoff-eco-partition signoff-eco-cluster signoff-eco picture-eco
 
 ECO_SOURCES := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
@@ -54,6 +54,8 @@ $(ECO_PARTITION)/detail_route.odb: $(ECO_PARTITION)/stamps/eco.sha
 	@mkdir -p $(ECO_PARTITION)/logs
 	$(ECO_FLOW) $(call layout,flow/partition/eco.tcl,$(ECO_PARTITION)/logs/eco.log)
 	@grep '^ECO' $(ECO_PARTITION)/logs/eco.log
+
+$(ECO_PARTITION)/detail_route.def: $(ECO_PARTITION)/detail_route.odb ;
 endif
 
 
@@ -87,7 +89,8 @@ eco-cluster: eco-partition gds-cluster views-cluster
 
 # OWN CHECKS ON THE ECO
 # The checks of release 1.0, each on the ECO's RTL or layouts. The scan lengths come from the
-# ECO stage's log, which traces every chain after the new flops went in.
+# ECO stage's log, which traces every chain after the new flops went in. Flat IR takes its power
+# from the ECO's sign-off runs, so these checks follow them.
 ECO_CHECKS := build/checks_eco
 ECO_LEVELS := build/levels_eco
 ECO_SCAN_LOG := $(ECO_PARTITION)/logs/eco.log
@@ -102,7 +105,8 @@ eco-own-checks: eco
 		SCAN_CLUSTER_PARTITION_LOGS=$(ECO_SCAN_LOG)
 	$(MAKE) --no-print-directory levels levels-bad LEVELS_BUILD=$(ECO_LEVELS) \
 		LEVELS_TOP=$(ECO_CLUSTER)/final/opu_cluster.def LEVELS_PARTITION=$(ECO_PARTITION)/final/opu_partition.def \
-		LEVELS_PARTITION_NETLIST=$(ECO_PARTITION)/views/opu_partition.v LEVELS_BUMPS=$(ECO_CLUSTER)/bumps.txt
+		LEVELS_PARTITION_NETLIST=$(ECO_PARTITION)/views/opu_partition.v LEVELS_BUMPS=$(ECO_CLUSTER)/bumps.txt \
+		LEVELS_IR_RUNS="--partition-run opu_partition-eco --top-run opu_cluster-eco"
 	$(MAKE) --no-print-directory handoff-collect lef-pins-bad CLUSTER_BUILD=$(ECO_CLUSTER) \
 		CLUSTER_PARTITION_BUILD=$(ECO_PARTITION) HANDOFF_OUT=build/handoff_eco HANDOFF_CHECKS=build/handoff_checks_eco
 
@@ -113,4 +117,16 @@ signoff-eco-partition: eco-partition
 signoff-eco-cluster: eco-cluster signoff-eco-partition
 	signoff run signoff/opu_cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_cluster-eco
 
-signoff-eco: signoff-eco-partition signoff-eco-cluster eco-own-checks
+signoff-eco: signoff-eco-partition signoff-eco-cluster
+	$(MAKE) --no-print-directory eco-own-checks
+
+# PICTURE OF THE ECO
+# Where the new cells landed, on the ECO's routed partition.
+ECO_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+$(ECO_PARTITION)/eco.png: $(ECO_PARTITION)/detail_route.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< $(ECO_PICTURE_LEFS:%=--lef %) \
+		--pattern '^eco_|grad_zeroed_q|g_status\[5\]' --out $@
+
+picture-eco: $(ECO_PARTITION)/eco.png

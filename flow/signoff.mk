@@ -1,11 +1,15 @@
 # SIGN-OFF
-.PHONY: signoff signoff-partition signoff-cluster own-checks
+.PHONY: signoff signoff-1.0 signoff-partition signoff-cluster own-checks
 
 SIGNOFF_OUT := build/signoff
 # For example --record, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-partition signoff-cluster own-checks
+# Release 1.1 is the ECO on the 1.0 databases, which make builds first. Release 1.0 stays
+# buildable and can be signed off again with signoff-1.0.
+signoff: signoff-eco
+
+signoff-1.0: signoff-partition signoff-cluster own-checks
 
 signoff-partition: partition
 	signoff run signoff/opu_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_partition

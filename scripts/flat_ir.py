@@ -180,6 +180,10 @@ def merge(top_path, partition, sizes, flat_path):
     return cells, top_cells, masters, die, [placement[0] for placement in placements]
 
 
+# Sign-off run folders of each level, as the command line names them.
+RUNS = {"opu_partition": "opu_partition", "opu_cluster": "opu_cluster"}
+
+
 def read_power_table(path):
     power = {}
     with open(path) as table:
@@ -192,8 +196,8 @@ def read_power_table(path):
 def assign_power(cells, top_cells, masters, sizes, copies, signoff):
     """Watts per flat instance at 1.0 times the workload, and where the figures came from."""
     plain = lambda name: name.replace("\\", "")
-    partition_table = f"{signoff}/opu_partition/power/instances.tsv"
-    top_table = f"{signoff}/opu_cluster/power/instances.tsv"
+    partition_table = f"{signoff}/{RUNS['opu_partition']}/power/instances.tsv"
+    top_table = f"{signoff}/{RUNS['opu_cluster']}/power/instances.tsv"
     power = {}
     if os.path.isfile(partition_table) and os.path.isfile(top_table):
         partition_power = read_power_table(partition_table)
@@ -247,7 +251,7 @@ def sram_floor(power, cells, masters, signoff, estimated):
             rate = 1.0
         else:
             if level not in activities:
-                path = f"{signoff}/{level}/activity/activity.tcl"
+                path = f"{signoff}/{RUNS[level]}/activity/activity.tcl"
                 if not os.path.isfile(path):
                     raise SystemExit(f"FAIL flat IR: {path} is missing, so the SRAMs' access rates are unknown")
                 activities[level] = (path, read_activity(path))
@@ -445,6 +449,9 @@ def main():
                         help="NET X Y a line, in um; without the file, a grid at the bump pitch")
     parser.add_argument("--signoff", default="build/signoff",
                         help="folder of the sign-off runs, for their power and activity")
+    parser.add_argument("--partition-run", default="opu_partition",
+                        help="the partition's run folder under --signoff")
+    parser.add_argument("--top-run", default="opu_cluster", help="the top's run folder under --signoff")
     parser.add_argument("--out", default="build/levels/flat_ir", help="folder of the figures and maps")
     parser.add_argument("--router", default=os.environ.get("ROUTER", "openroad -threads 4 -no_splash -exit"),
                         help="command that runs the analysis script")
@@ -464,6 +471,7 @@ def main():
     print(f"flat DEF {flat_def}: top {args.top} with {len(copies)} copies of {args.partition}, {len(masters)} instances")
 
     # POWER
+    RUNS.update(opu_partition=args.partition_run, opu_cluster=args.top_run)
     power, source, estimated = assign_power(cells, top_cells, masters, sizes, copies, args.signoff)
     srams = sram_floor(power, cells, masters, args.signoff, estimated)
     total = sum(power.values())

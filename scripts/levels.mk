@@ -13,6 +13,7 @@ LEVELS_TOP_NETLIST ?= $(LEVELS_TOP)
 LEVELS_PARTITION_NETLIST ?= build/opu_partition/views/opu_partition.v
 LEVELS_BUMPS ?= build/opu_cluster/bumps.txt
 LEVELS_IDEAL ?=  # 1 for a stage before the clock tree
+LEVELS_IR_RUNS ?=  # the sign-off run folders that give power, where not the levels' names
 
 # OpenSTA times the hierarchy as each level's SPEF describes it. The router, which merges the
 # levels into one netlist, timed some paths through partition pins 10 ps apart from it, so it
@@ -72,7 +73,8 @@ targets-bad:
 
 # FLAT IR
 flat-ir:
-	ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps $(LEVELS_BUMPS) --out $(LEVELS_BUILD)/flat_ir
+	ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps $(LEVELS_BUMPS) $(LEVELS_IR_RUNS) \
+		--out $(LEVELS_BUILD)/flat_ir
 
 flat-ir-bad:
 	@if ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps tests/cases/flat_ir_two_bumps.txt \

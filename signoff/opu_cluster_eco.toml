@@ -17,10 +17,10 @@ gds = "build/opu_partition_eco/final/opu_partition.gds"
 lib = { slow = "build/opu_partition_eco/views/opu_partition_SS.lib", typical = "build/opu_partition_eco/views/opu_partition_TT.lib", fast = "build/opu_partition_eco/views/opu_partition_FF.lib" }
 
 [frozen]
-start = "build/opu_cluster/final/opu_cluster.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/opu_cluster/6_detail_route.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the top of release 1.0: its netlist, placement, clock tree and every wire are kept, and only the partition inside each macro changes"
+reason = "the routed top of release 1.0 before fill, as for the partition: its netlist, placement, clock tree and every wire are kept, fill is added as in 1.0, and only the partition inside each macro changes"
 
 # ECO TARGETS
 # Nothing of the top changes, and timing at sign-off is no more than 10 ps (setup) and 2 ps
