@@ -39,15 +39,15 @@ No cell of the start database was moved. A metal-only ECO was not possible, beca
 no spare cells. Only the partition's GDS and views change, and the merged GDS of the cluster
 is rebuilt with them.
 
-The hand-off views of 1.1 come from the ECO layouts. ``make handoff-collect`` runs on the
-ECO folders, and ``make eco-own-checks`` gathers the views into ``build/handoff_eco/``, in
-the same form as ``build/handoff/`` below.
+The hand-off views of 1.1 come from the ECO layouts: ``make handoff`` builds 1.0, applies
+the ECO and gathers the ECO folders' views, as described below. ``make handoff-1.0`` gathers
+the 1.0 layouts' views into ``build/handoff-1.0/``.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels from their final layouts into
-``build/handoff/``, one folder a level, with the timing table of the cluster's views
+``make handoff`` gathers the views of both levels from their final layouts (release 1.1:
+the ECO partition and the 1.0 top) into ``build/handoff/``, one folder a level, with the timing table of the cluster's views
 (``view_timing.rst``) and a manifest of SHA-256 hashes.
 
 .. list-table::

@@ -1,5 +1,5 @@
 # HAND-OFF
-.PHONY: handoff handoff-collect lef-pins lef-pins-bad view-timing
+.PHONY: handoff handoff-1.0 handoff-collect lef-pins lef-pins-bad view-timing
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_CHECKS ?= build/handoff_checks
@@ -10,8 +10,13 @@ HANDOFF_CLUSTER_LEF = $(HANDOFF_CLUSTER_VIEWS)/$(CLUSTER).lef
 
 # This file is read before the partition's variables are set, so the paths above are expanded
 # in the recipes and the rule below names the stages by their make targets.
-handoff: gds-cluster views-cluster gds-partition views-partition
-	$(MAKE) --no-print-directory handoff-collect
+# make handoff gathers release 1.1, the ECO's layouts, and handoff-1.0 the 1.0 layouts.
+handoff: eco
+	$(MAKE) --no-print-directory handoff-collect CLUSTER_BUILD=build/opu_cluster_eco \
+		CLUSTER_PARTITION_BUILD=build/opu_partition_eco
+
+handoff-1.0: gds-cluster views-cluster gds-partition views-partition
+	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff-1.0
 
 # $(call handoff_level,build_dir,design,sdc files): the final GDS and the views of one level.
 handoff_level = rm -rf $(HANDOFF_OUT)/$(2) && mkdir -p $(HANDOFF_OUT)/$(2) && \

@@ -22,4 +22,4 @@ own-checks: partition cluster
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=build/opu_partition/final/opu_partition.def
 	$(MAKE) scan-shift-cluster scan-shift-cluster-bad scan-shift-missing-log
 	$(MAKE) levels levels-bad
-	$(MAKE) handoff lef-pins-bad
+	$(MAKE) handoff-1.0 lef-pins-bad
