@@ -84,7 +84,24 @@ diff -ruN a/model/opu_model.py b/model/opu_model.py
 diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
 --- a/tb/opu_cluster_tb.sv
 +++ b/tb/opu_cluster_tb.sv
-@@ -282,6 +282,12 @@
+@@ -19,6 +19,7 @@
+   localparam longint AT_CORE_RELEASE = -2;  // first core cycle after core_rst_n rises
+   localparam longint AT_RING_RELEASE = -3;  // first cycle of the port's own clock after ring_rst_n rises
+   localparam longint NOT_YET = 64'h7FFF_FFFF_FFFF_FFFF;
++  localparam longint FILL_TO_WB_CYCLES = 34;    // 256th fill beat to first write-back beat, idle partition
+ 
+   localparam int FAULT_NONE         = 0;
+   localparam int FAULT_REPEAT       = 1;
+@@ -260,6 +261,8 @@
+   longint       job_first_appear [MAX_JOBS];
+   longint       job_first_accept [MAX_JOBS];
+   longint       job_last_wb [MAX_JOBS];     // cycle in which the last write-back beat was taken
++  longint       job_last_accept [MAX_JOBS]; // cycle in which the 256th fill beat was taken
++  longint       job_first_wb [MAX_JOBS];    // cycle in which the first write-back beat was taken
+   int           job_accepted [MAX_JOBS];
+   int           rowsets_done [PARTS];
+   longint       last_beat_cycles [PARTS][$];
+@@ -282,6 +285,12 @@
    int           lfsr_applied_step [PARTS];
    int           mismatch_prints;
  
@@ -97,7 +114,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
    // CLOCK GENERATION
    initial begin
      core_period = 1.176;
-@@ -506,6 +512,10 @@
+@@ -506,6 +515,10 @@
        fill_closed_from[p] = (staged_count[p] == 0) ? core_cycle + 1 : NOT_YET;
      end
      staged_seed_pending = 1'b0;
@@ -108,7 +125,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
      current_step = s;
      step_open = 1'b1;
      params_busy = 1'b1;
-@@ -665,6 +675,10 @@
+@@ -665,6 +678,10 @@
          for (int p = 0; p < PARTS; p++)
            commit_count[p] = (commit_count[p] + 1) & 255;
        end
@@ -119,7 +136,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
      end
      params_busy = 1'b0;
      param_epoch++;
-@@ -729,7 +743,10 @@
+@@ -729,7 +746,10 @@
          if (!commit_known[p] || params_busy)
            mask = 32'hFFFFFF00;
        end
@@ -131,7 +148,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
        REG_CONFIG: begin
          value = {25'h0, 3'(p), 2'b00, 2'(lanes)};
          if (!lanes_known)
-@@ -1018,9 +1035,15 @@
+@@ -1018,9 +1038,15 @@
      ring_expect_read(p, REG_ROW_COUNT, 32'(step_count[s][p]), 32'hFFFFFFFF, "row count");
    endtask
  
@@ -150,7 +167,28 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
    endtask
  
    task automatic baseline_commit_counts();
-@@ -1386,6 +1409,10 @@
+@@ -1063,6 +1089,8 @@
+     job_first_appear[job.id] = -1;
+     job_first_accept[job.id] = -1;
+     job_last_wb[job.id] = -1;
++    job_last_accept[job.id] = -1;
++    job_first_wb[job.id] = -1;
+     job_accepted[job.id] = 0;
+     return job;
+   endfunction
+@@ -1253,8 +1281,10 @@
+     end
+     if (job.fault == FAULT_MISSING_LAST && k == sequence_length[p] - 1)
+       pending_abort[p] = job.id;
+-    if (job.fault == FAULT_NONE && k == FILL_BEATS - 1)
++    if (job.fault == FAULT_NONE && k == FILL_BEATS - 1) begin
+       ready_low_cycle[p] = core_cycle + 1;
++      job_last_accept[job.id] = core_cycle;
++    end
+   endfunction
+ 
+   function automatic void fill_job_finished(int p, fill_job_t job);
+@@ -1386,6 +1416,10 @@
        v = element_value(rowset.profile, rowset.seed, 3, e);
        wb_randoms[p][e] = lfsr_state[p][lane][47:0];
        wb_results[p][e] = lane_element(w, g, m, v, step_params[rowset.step], lfsr_state[p][lane][47:0]);
@@ -161,7 +199,16 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
      end
    endfunction
  
-@@ -1564,6 +1591,8 @@
+@@ -1428,6 +1462,8 @@
+     select = wb_index[p] % 3;
+     operand = (select == 0) ? OP_WEIGHT : (select == 1) ? OP_MOM1 : OP_MOM2;
+     wb_beats_checked++;
++    if (wb_index[p] == 0)
++      job_first_wb[wb_rowset[p].id] = core_cycle;
+     if (wb_row[p] !== wb_rowset[p].row || wb_operand[p] !== operand || wb_beat[p] !== 7'(group))
+       bench_error($sformatf("partition %0d write-back beat %0d tagged row %h operand %0d beat %0d, expected row %h operand %0d beat %0d",
+                             p, wb_index[p], wb_row[p], wb_operand[p], wb_beat[p], wb_rowset[p].row,
+@@ -1564,6 +1600,8 @@
          lfsr_state[p][lane] = lfsr_load(32'h0, 3'(p), 1'(lane));
        lfsr_applied_step[p] = step_total - 1;
        staged_count[p] = 0;
@@ -170,7 +217,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
      end
      command_queue.delete();
      record_queue.delete();
-@@ -1601,6 +1630,7 @@
+@@ -1601,6 +1639,7 @@
        end
        ring_seed_new[p] = 1'b0;
        commit_known[p] = 1'b0;
@@ -178,7 +225,95 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
      end
      last_record = 32'h0;
      head_record_known = 1'b1;
-@@ -2687,6 +2717,158 @@
+@@ -1818,6 +1857,8 @@
+     fill_job_t job;
+     int        counts1 [PARTS];
+     int        counts2 [PARTS];
++    int        first_ids [PARTS];
++    longint    latency;
+     bench_start();
+     baseline_commit_counts();
+     counts1 = '{2, 1, 0, 1, 1, 0, 1, 1};
+@@ -1838,6 +1879,8 @@
+       for (int n = 0; n < counts1[p]; n++) begin
+         job = make_job(p, s1, {3'(p), 21'h100 + 21'(n)});
+         job.last_of_step = (n == counts1[p] - 1);
++        if (n == 0)
++          first_ids[p] = job.id;
+         queue_job(p, job);
+       end
+       for (int s = s2; s <= s3; s++)
+@@ -1859,6 +1902,17 @@
+       ring_expect_read(p, REG_COMMIT, 32'(commit_count[p]), 32'hFFFFFFFF, "commit count");
+     end
+     ring_expect_read(NODE_HEAD, REG_HEAD_RECORD, step_record_value[s3], 32'hFFFFFFFF, "head RECORD");
++
++    // first row set of an idle partition, write-back never stalled
++    for (int p = 0; p < PARTS; p++) begin
++      if (counts1[p] == 0)
++        continue;
++      latency = job_first_wb[first_ids[p]] - job_last_accept[first_ids[p]];
++      $display("partition %0d: first write-back beat %0d cycles after the 256th fill beat", p, latency);
++      if (latency != FILL_TO_WB_CYCLES)
++        bench_error($sformatf("partition %0d: first write-back beat %0d cycles after the 256th fill beat, expected %0d",
++                              p, latency, FILL_TO_WB_CYCLES));
++    end
+   endtask
+ 
+   // Core reset alone in mid-traffic and in mid-fill.
+@@ -2571,12 +2625,14 @@
+     fill_job_t first;
+     fill_job_t second;
+     fill_job_t third;
++    fill_job_t held;
++    fill_job_t third_held;
+     fill_job_t job;
+     longint    last_taken;
+     bench_start();
+     s = new_step();
+     set_params(LR_1E3, BETA_0_9, BETA_0_999, EPS_1E8, DECAY_1E2);
+-    set_counts('{3, 2, 2, 0, 0, 0, 0, 0});
++    set_counts('{3, 2, 3, 0, 0, 0, 0, 0});
+     start_step(s, 32'd1);
+     wb_mode[0] = READY_HOLD;
+     wb_mode[2] = READY_HOLD;
+@@ -2589,12 +2645,14 @@
+     job = make_job(1, s, 24'h0000B1);
+     job.last_of_step = 1'b1;
+     queue_job(1, job);
+-    // partition 2: two rows filled while the write-back is held
++    // partition 2: three rows filled while the write-back is held
+     job = make_job(2, s, 24'h0000C1);
+     queue_job(2, job);
+-    job = make_job(2, s, 24'h0000C2);
+-    job.last_of_step = 1'b1;
+-    queue_job(2, job);
++    held = make_job(2, s, 24'h0000C2);
++    queue_job(2, held);
++    third_held = make_job(2, s, 24'h0000C3);
++    third_held.last_of_step = 1'b1;
++    queue_job(2, third_held);
+ 
+     // one-cycle compare: no row set open, the row matches nothing, a half is free
+     while (job_accepted[first.id] < FILL_BEATS)
+@@ -2611,6 +2669,16 @@
+     while (job_accepted[second.id] < FILL_BEATS)
+       @(posedge core_clk);
+ 
++    // Both halves of partition 2 are full and its write-back is held, so its third row set
++    // must wait at the port, also in the cycles right after the 256th beat of the second.
++    while (job_accepted[held.id] < FILL_BEATS)
++      @(posedge core_clk);
++    wait_core(40);
++    assert (job_first_accept[third_held.id] < 0)
++    else
++      bench_error($sformatf("partition 2 accepted the first beat of row c3 in cycle %0d with both staging halves full",
++                            job_first_accept[third_held.id]));
++
+     // write back the first row set but its last two groups
+     wb_hold_id[0] = first.id;
+     wb_hold_index[0] = WB_BEATS - 6;
+@@ -2687,6 +2755,158 @@
        wb_mode[p] = READY_ALWAYS;
    endtask
  
@@ -337,7 +472,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
    // Zero, infinity, NaN, subnormal and overflowing operands; eps = 0 for v1 + eps_t = 0.
    task automatic test_edge_values();
      int s;
-@@ -2708,6 +2890,14 @@
+@@ -2708,6 +2928,14 @@
      wait_record(s);
      drain();
      check_step_registers(1, s);
@@ -352,7 +487,50 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
    endtask
  
    // Command errors and status backpressure.
-@@ -2975,6 +3165,10 @@
+@@ -2862,8 +3090,9 @@
+ 
+   // Random backpressure on write-back and status, gaps in fill valid.
+   task automatic test_stalls();
+-    int s1;
+-    int s2;
++    int        s1;
++    int        s2;
++    fill_job_t third;
+     bench_start();
+     sts_mode = READY_RANDOM;
+     sts_percent = 30;
+@@ -2875,11 +3104,28 @@
+     wb_percent[4] = 150;
+     wb_mode[6] = READY_RANDOM;
+     wb_percent[6] = 85;
++    wb_mode[5] = READY_RANDOM;
++    wb_percent[5] = 50;
+     s1 = new_step();
+     set_params(LR_1E3, BETA_0_9, BETA_0_999, EPS_1E8, DECAY_1E2);
+-    set_counts('{1, 1, 0, 2, 1, 0, 2, 0});
++    set_counts('{1, 1, 0, 2, 1, 3, 2, 0});
+     start_step(s1, 32'd10);
+-    queue_step_jobs(s1, '{1, 1, 0, 2, 1, 0, 2, 0}, PROFILE_DENSE, ORDER_RANDOM, 40);
++    queue_step_jobs(s1, '{1, 1, 0, 2, 1, 3, 2, 0}, PROFILE_DENSE, ORDER_RANDOM, 40);
++
++    // Partition 5 stops its write-back after 123 groups of the first row set have left the
++    // packer, which leaves credit for exactly the last read of that row set. The second row
++    // set then waits for credit with its half full while the third opens in the freed half.
++    wb_hold_id[5] = fill_jobs[5][0].id;
++    wb_hold_index[5] = WB_BEATS - 16;
++    third = fill_jobs[5][2];
++    fork
++      begin
++        while (job_first_accept[third.id] < 0)
++          @(posedge core_clk);
++        wait_core(20);
++        wb_hold_id[5] = -1;
++      end
++    join_none
+     s2 = new_step();
+     set_params(LR_5E2, BETA_0_8, BETA_0_99, EPS_1E6, DECAY_1E1);
+     set_counts('{0, 1, 0, 1, 2, 0, 1, 1});
+@@ -2975,6 +3221,10 @@
        ring_seed_new[p] = 1'b0;
        commit_count[p] = 0;
        commit_known[p] = 1'b0;
@@ -363,7 +541,7 @@ diff -ruN a/tb/opu_cluster_tb.sv b/tb/opu_cluster_tb.sv
      end
  
      if (!$value$plusargs("test=%s", test_name))
-@@ -3002,6 +3196,7 @@
+@@ -3002,6 +3252,7 @@
        "commands":     test_commands();
        "seed":         test_seed();
        "stalls":       test_stalls();
