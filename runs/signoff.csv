@@ -13,6 +13,20 @@ opu_cluster,setup_slack_ns,0.067511
 opu_cluster,synth_cells,17655
 opu_cluster,timed_endpoints,31685
 opu_cluster,wire_length_um,192738
+opu_cluster-eco,bench_lane_row_cycles,1024
+opu_cluster-eco,cell_area_um2,3652.86
+opu_cluster-eco,core_area_um2,195300
+opu_cluster-eco,die_area_um2,195537
+opu_cluster-eco,excepted_endpoints,634
+opu_cluster-eco,exceptions,18
+opu_cluster-eco,hold_slack_ns,0.005836
+opu_cluster-eco,max_delays_ns,1.176
+opu_cluster-eco,period_ns,1.176
+opu_cluster-eco,power_mw,115.841
+opu_cluster-eco,setup_slack_ns,0.067511
+opu_cluster-eco,synth_cells,17655
+opu_cluster-eco,timed_endpoints,31685
+opu_cluster-eco,wire_length_um,192738
 opu_partition,bench_lane_row_cycles,1024
 opu_partition,cell_area_um2,4966.36
 opu_partition,core_area_um2,20019.4
@@ -27,3 +41,17 @@ opu_partition,setup_slack_ns,0.084899
 opu_partition,synth_cells,25675
 opu_partition,timed_endpoints,29854
 opu_partition,wire_length_um,216325
+opu_partition-eco,bench_lane_row_cycles,1024
+opu_partition-eco,cell_area_um2,4971.69
+opu_partition-eco,core_area_um2,20019.4
+opu_partition-eco,die_area_um2,20672.4
+opu_partition-eco,excepted_endpoints,756
+opu_partition-eco,exceptions,8
+opu_partition-eco,hold_slack_ns,0.010341
+opu_partition-eco,max_delays_ns,1.176
+opu_partition-eco,period_ns,1.176
+opu_partition-eco,power_mw,13.9795
+opu_partition-eco,setup_slack_ns,0.084899
+opu_partition-eco,synth_cells,25623
+opu_partition-eco,timed_endpoints,29864
+opu_partition-eco,wire_length_um,216770
