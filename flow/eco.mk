@@ -106,6 +106,7 @@ eco-own-checks: eco
 	$(MAKE) --no-print-directory levels levels-bad LEVELS_BUILD=$(ECO_LEVELS) \
 		LEVELS_TOP=$(ECO_CLUSTER)/final/opu_cluster.def LEVELS_PARTITION=$(ECO_PARTITION)/final/opu_partition.def \
 		LEVELS_PARTITION_NETLIST=$(ECO_PARTITION)/views/opu_partition.v LEVELS_BUMPS=$(ECO_CLUSTER)/bumps.txt \
+		LEVELS_TOP_SPEF=$(ECO_CLUSTER)/views/opu_cluster.spef LEVELS_PARTITION_SPEF=$(ECO_PARTITION)/views/opu_partition.spef \
 		LEVELS_IR_RUNS="--partition-run opu_partition-eco --top-run opu_cluster-eco"
 	$(MAKE) --no-print-directory handoff-collect lef-pins-bad CLUSTER_BUILD=$(ECO_CLUSTER) \
 		CLUSTER_PARTITION_BUILD=$(ECO_PARTITION)

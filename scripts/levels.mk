@@ -11,6 +11,8 @@ LEVELS_TOP ?= build/opu_cluster/final/opu_cluster.def
 LEVELS_PARTITION ?= build/opu_partition/final/opu_partition.def
 LEVELS_TOP_NETLIST ?= $(LEVELS_TOP)
 LEVELS_PARTITION_NETLIST ?= build/opu_partition/views/opu_partition.v
+LEVELS_TOP_SPEF ?= build/opu_cluster/views/opu_cluster.spef
+LEVELS_PARTITION_SPEF ?= build/opu_partition/views/opu_partition.spef
 LEVELS_BUMPS ?= build/opu_cluster/bumps.txt
 LEVELS_IDEAL ?=  # 1 for a stage before the clock tree
 LEVELS_IR_RUNS ?=  # the sign-off run folders that give power, where not the levels' names
@@ -20,7 +22,8 @@ LEVELS_IR_RUNS ?=  # the sign-off run folders that give power, where not the lev
 # only turns the DEFs into netlists and parasitics here.
 LEVELS_RUN = ROUTER="$(PNR)"
 LEVELS_INPUTS = --top $(LEVELS_TOP) --partition $(LEVELS_PARTITION)
-LEVELS_NETLISTS = --top $(LEVELS_TOP_NETLIST) --partition $(LEVELS_PARTITION_NETLIST)
+LEVELS_NETLISTS = --top $(LEVELS_TOP_NETLIST) --partition $(LEVELS_PARTITION_NETLIST) \
+	--top-spef $(LEVELS_TOP_SPEF) --partition-spef $(LEVELS_PARTITION_SPEF)
 
 levels: flat-timing clock-tree targets flat-ir
 
