@@ -237,8 +237,8 @@ of the sources.
      - Make synthesizes the patched copy, and the ECO configuration names that netlist.
        New registers take that synthesis's names. The frozen start is the routed database
        before fill.
-     - Equivalence, gate simulation and frozen-start checks of the ECO configurations
-       (``opu_partition-eco``, ``opu_cluster-eco``)
+     - Equivalence, gate simulation and frozen checks of the ECO configurations
+       (``opu_partition-eco``, ``opu_cluster-eco``), run ``r04-release-1.1``
    * - EC-03
      - The new flops can break the scan rules. A synchronizer's first stage must not be a
        scan flop, the partition has exactly eight chains, and the top's chains are fixed.
@@ -247,7 +247,7 @@ of the sources.
        ECO stage traces the chains and logs the new lengths, which the scan shift check
        reads.
      - Scan shift through every chain of both levels (``make eco-own-checks``), crossings
-       check of the ECO configurations
+       check of the ECO configurations, run ``r04-release-1.1``
    * - EC-04
      - The host can repeat a step with zeroed elements, which updates every other element
        twice, or wait for the flag to decide whether to skip a step, which it cannot read

@@ -307,7 +307,8 @@ Every crossing between ``core_clk`` and ``ring_clk`` is one of these:
 
 * a toggle flag through ``sync_2ff`` (commit, broadcast request and return), with the
   data it qualifies held stable from before the toggle until after it is seen;
-* a quasi-static level through ``sync_2ff`` (status bits, the other domain's reset);
+* a quasi-static level through ``sync_2ff`` (status bits, ``grad_zeroed`` among them, the
+  other domain's reset);
 * the reset ports through ``reset_sync``.
 
 Each is bounded in the constraints by a maximum delay of one ``core_clk`` period, with

@@ -152,3 +152,30 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows; 108 of 231 at the partition over four draws)
      - 222,973 cells over both levels, top 23,815 placed
+   * - ``e01-eco-1.1``
+     - partition
+     - ECO on the routed 1.0 partition, fill, GDS and views
+     - +74.0 (flow, one session)
+     - 0
+     - +11.8 (flow, one session)
+     - 0
+     - 0 router violations
+     - 50 cells added, none moved, 97 nets with new pins
+   * - ``e02-eco-bench``
+     - bench
+     - the 1.1 bench against its surviving mutants
+     -
+     -
+     -
+     -
+     -
+     - three mutants caught by new checks, two argued equivalent, one open
+   * - ``r04-release-1.1``
+     - both
+     - make signoff of the ECO from a clean checkout, then signoff --release, SIGNOFF PASS at both levels
+     - +84.9 partition, +67.5 top (sign-off)
+     - 0
+     - +10.3 partition, +5.8 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows)
+     - 222,557 cells over both levels by synthesis; partition 29,402 placed

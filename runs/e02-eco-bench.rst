@@ -6,6 +6,10 @@ in the working tree before the release run) passed, at 85% or more of each draw,
 six mutants alive. The top's run left one, the clock-gate enable of a write-back slot that
 1.0 already listed and that cannot change an output.
 
+The release run of ``r04-release-1.1``, with the checks below, caught the three mutants of
+the control draw (90, 102 and 104 there). The three of the draw over all modules (2, 16 and
+18) survive it, as the argument below expects.
+
 The sign-off mutation check left six mutants alive on the 1.1 bench. We added checks for three of them, and the bench now fails on each of those three. For two we give the argument that no port of the partition can tell the mutant from the design. The sixth can only show through a parameter path that the bench cannot reach, so it stays open. The RTL was not changed. The bench still has its 12 runs, and it refers to no signal inside ``dut``.
 
 Checks added

@@ -10,79 +10,115 @@ carries the parameter set to the partitions over a register ring.
 
 ![Routed cluster](runs/images/cluster_route.png)
 
-This is release 1.0. A `make signoff` from a clean checkout of commit 6fdf220 built both
-levels and gave SIGNOFF PASS on each, and `signoff run --release` then passed on the same
-layouts at both levels at commit 865f098, tagged `v1.0` (run `r03-release-1.0`). Every figure below comes from that run
-unless another run is named; records are in `runs/`. The hand-off views come from
-`make handoff`, and the integration notes are in [doc/integration.rst](doc/integration.rst).
+This is release 1.1. It adds the gradient guard: a gradient element of 2^64 or more,
+infinity or NaN is taken as +0, and STATUS bit 5 (`grad_zeroed`) reports it. The change is
+an ECO on the frozen 1.0 databases. A `make signoff` from a clean checkout of commit
+d991896 built 1.0, applied the ECO and gave SIGNOFF PASS on the ECO's configurations at both
+levels (`opu_partition-eco`, `opu_cluster-eco`), with every own check passing on the ECO's
+layouts. `signoff run --release` then passed on the same layouts at both levels at commit
+ba7e27d (run `r04-release-1.1`). The tag `v1.1` marks the commit that adds these figures,
+which differs from ba7e27d only in documents, run records and the own checks' SPEF fix
+(463cf01), after which the own checks ran again. Every figure below comes from that run unless
+another run is named; records are in `runs/`. The hand-off views come from `make handoff`,
+and the integration notes are in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.1 against 1.0
+
+- RTL. The change is two patches, `eco/rtl.patch` and `eco/bench.patch`, which make
+  applies to a copy of `rtl/`, `tb/`, `model/` and `tests/` in `build/eco/src`. `rtl/` and
+  `tb/` stay at release 1.0, and `make partition` and `make cluster` still build the 1.0
+  databases, which are the ECO's start.
+- Partition. The ECO stage (`flow/partition/eco.tcl`) added 50 cells, three of them
+  flops, to the routed 1.0 partition before fill. No start cell moved, and 97 nets with a
+  new pin were routed again with no violation; sign-off counts 100 rerouted nets
+  (`e01-eco-1.1`). A metal-only ECO was not possible, as 1.0 has no spare cells. Picture:
+  [ECO cells](runs/images/eco_cells.png).
+- Top. Its netlist, placement, clock tree and wires are those of 1.0, which its frozen
+  check confirms from the routed 1.0 top. Only the merged GDS and the top's timing views
+  were made again.
+- Scan. The flag joined partition chain 3 (972 flops) and the second synchronizer stage
+  chain 7 (235). The cluster shifts 61,970 flops through its 72 chains.
+- Bench. `test=edge_values` runs the guard sequence after the 1.0 edge values, over two
+  steps, reading the flag over the ring. Checks for three mutants that outlived the first
+  1.1 bench were added to `steps`, `row_order` and `stalls` (`e02-eco-bench`).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, partition, both modes | >= 0 | +84.9 ps (sign-off, extracted) | `r03-release-1.0` |
-| Hold, partition, every corner | >= 0 | +10.4 ps | `r03-release-1.0` |
-| Setup at SS, top (partitions by their views) | >= 0 | +67.5 ps | `r03-release-1.0` |
-| Hold, top, every corner | >= 0 | +5.8 ps (fill inputs at FF) | `r03-release-1.0` |
-| Flat timing, both levels, both modes, SS and FF | >= 0 | setup +41.7 ps (func SS), hold +8.6 ps (func FF) | `make flat-timing` in `r03-release-1.0` |
-| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 414.4 / 332.1 / 288.6 ps, `ring_clk` 262.1 / 205.1 / 175.1 ps | `make clock-tree` in `r03-release-1.0` |
-| Clock skew, all 59,444 `core_clk` sinks, SS / TT / FF | <= 100 ps | 75.5 / 57.4 / 51.4 ps (`ring_clk` 24.7 / 17.8 / 15.0 ps) | `make clock-tree` in `r03-release-1.0` |
-| Top port registers from the mean, SS / TT / FF | <= 58.8 ps | 41.2 / 33.1 / 29.4 ps | sign-off clocks, `r03-release-1.0` |
-| SLVT share | <= 32% | 3.0% partition, 2.3% top, 3.0% cluster | `make targets` in `r03-release-1.0` |
-| Partition utilization | 53% | 53.2% | `make targets` in `r03-release-1.0` |
-| Partition die area | <= 20,673 um2 | 20,672 um2 | sign-off goals, `r03-release-1.0` |
-| Plain channels | <= 12 um | 10.1 um | `make targets` in `r03-release-1.0` |
-| Static IR, top share at 1.0 x | <= 1.6% | 0.54% at the floorplan's feed points (0.53% in the release run, at stale ones; see Open) | `signoff run --only ir` on the `r03-release-1.0` layouts |
-| Static IR, partition share at 1.0 x | <= 0.8% | 0.66% | sign-off ir, `r03-release-1.0` |
-| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.30%, SRAMs 30.4% of the power (maps: [VDD](runs/images/flat_ir_VDD.png), [VSS](runs/images/flat_ir_VSS.png)) | `make flat-ir` in `r03-release-1.0` |
-| Lane latency, SRAM read to last beat | <= 36 cycles | 31 | `make lane-latency` in `r03-release-1.0` |
-| Scan shift, every chain of both levels | no error | 72 of 72 chains, 61,954 flops | `make scan-shift-cluster` in `r03-release-1.0` |
-| Row-order address match | 1 cycle | 1 cycle (bench assertion) | `test=row_order` |
+| Setup at SS, partition, both modes | >= 0 | +84.9 ps (1.0: +84.9) | `r04-release-1.1` |
+| Hold, partition, every corner | >= 0 | +10.3 ps (1.0: +10.4) | `r04-release-1.1` |
+| Setup at SS, top (partitions by their views) | >= 0 | +67.5 ps (1.0: +67.5) | `r04-release-1.1` |
+| Hold, top, every corner | >= 0 | +5.8 ps (fill inputs at FF; 1.0: +5.8) | `r04-release-1.1` |
+| ECO, partition: cells added, moved, nets rerouted | <= 50, 0, 107 (ECO plan) | 50, 0, 100 | sign-off frozen, `r04-release-1.1` |
+| ECO, top: cells added, moved, nets rerouted | 0, 0, 0 | 0, 0, 0 | sign-off frozen, `r04-release-1.1` |
+| Flat timing, both levels, both modes, SS and FF | >= 0 | setup +42.2 ps (func SS), hold +8.6 ps (func FF) | `make levels` in `r04-release-1.1` |
+| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 414.4 / 332.1 / 288.6 ps, `ring_clk` 262.2 / 205.1 / 175.1 ps | `make levels` in `r04-release-1.1` |
+| Clock skew, all 59,452 `core_clk` sinks, SS / TT / FF | <= 100 ps | 75.5 / 57.4 / 51.4 ps (`ring_clk` 24.7 / 17.8 / 15.1 ps) | `make levels` in `r04-release-1.1` |
+| Top port registers from the mean | <= 58.8 ps | 41.3 ps at SS (1.0: 41.2 / 33.1 / 29.4 ps at SS / TT / FF) | sign-off clocks, `r04-release-1.1` |
+| SLVT share | <= 32% | 3.0% partition, 2.3% top, 3.0% cluster | `make levels` in `r04-release-1.1` |
+| Partition utilization | 53% | 53.2% | `make levels` in `r04-release-1.1` |
+| Partition die area | <= 20,673 um2 | 20,672 um2 | sign-off goals, `r04-release-1.1` |
+| Plain channels | <= 12 um | 10.1 um | `make levels` in `r04-release-1.1` |
+| Static IR, top share at 1.0 x | <= 1.6% | 0.54% at the floorplan's feed points | sign-off ir, `r04-release-1.1` |
+| Static IR, partition share at 1.0 x | <= 0.8% | 0.66% | sign-off ir, `r04-release-1.1` |
+| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.30%, SRAMs 30.4% of the power | `make levels` in `r04-release-1.1` |
+| Lane latency, SRAM read to last beat | <= 36 cycles | 31 | `make lane-latency` on the patched RTL, `r04-release-1.1` |
+| Scan shift, every chain of both levels | no error | 72 of 72 chains, 61,970 flops | `make scan-shift-cluster` in `r04-release-1.1` |
 | Throughput, `lane_row_cycles` | 1,024 | 1,024 | `test=workload` |
-| Router violations, DRC | 0 | 0 and 0 at both levels | `r03-release-1.0` |
-| Peak power, cluster | | 115.8 mW at TT, activity of `test=workload` (13.97 mW a partition; SRAMs at their Liberty energy, an estimate) | `r03-release-1.0` |
+| Router violations, DRC | 0 | 0 and 0 at both levels | `r04-release-1.1` |
+| Peak power, cluster | | 115.8 mW at TT, activity of `test=workload` (13.98 mW a partition; SRAMs at their Liberty energy, an estimate) | `r04-release-1.1` |
 
 Size. The requirements estimate about 223,000 instances for the cluster. Sign-off counts
-222,973 cells over both levels. `make targets` counts 258,695 placed instances, taps
-included: eight partitions of 29,360 and a top of 23,815 (`r03-release-1.0`). The top's
-hold delay cells fell from 7,924 to 2,788, of which 2,312 are the fill ports' own input
-buffers (`c07-fill-port-branches`).
+222,557 cells over both levels. `make targets` counts 259,095 placed instances, taps
+included: eight partitions of 29,410 and a top of 23,815 (`r04-release-1.1`).
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and design review (`doc/`), and the reference model with its
-  tests against double-precision AdamW.
-- Full-size RTL of both levels, with scan ports, clock gates and synchronizers behind
-  their wrappers, and a testbench of twelve runs with coverage and mutants passing.
-- Both levels from RTL to GDS and hand-off views by `make`, signed off from a clean
-  checkout, with the release bars passing.
-- The fill inputs' hold at its cause: their port registers hang on branches of their own
-  ahead of the strip flops, and the top's chains are ordered by clock leaf (`c07`).
-- Flat timing, clock tree at every corner, flat IR, scan shift through all 72 chains, the
-  floorplan targets and the hand-off LEF's pins, by the project's own scripts, each seen to
-  fail on a bad input.
+- Specification, interface and design review (`doc/`) of release 1.1, with the change's
+  review findings EC-01 to EC-04 each covered by a test or run, and the reference model
+  with its tests against double-precision AdamW and the guard.
+- Full-size RTL of both levels, and a testbench of twelve runs with coverage and mutants
+  passing on the patched RTL.
+- Release 1.1 as an ECO on the frozen 1.0 databases: both levels signed off from a clean
+  checkout with their frozen checks, the release bars passing, and the 1.0 databases still
+  built by make as the ECO's start.
+- Flat timing, clock tree at every corner, flat IR, scan shift through all 72 chains, lane
+  latency, four-state reset, the floorplan targets and the hand-off LEF's pins, on the ECO's
+  RTL and layouts, by the project's own scripts, each seen to fail on a bad input.
 
 Open:
-- Top hold is +5.8 ps at sign-off, under the aim of +10 ps. The 5% derates on the clock
-  path that a port shares with the reference register are not given back, which costs about
-  30 ps at FF, and 1,045 fill inputs stay under +10 ps (`c07`). Four tree attempts are
-  recorded; a further delay cell on each of those inputs, or a hold ECO after routing, was
-  not tried.
+- Top hold is +5.8 ps at sign-off, under the aim of +10 ps, as in 1.0. The 5% derates on
+  the clock path that a port shares with the reference register are not given back, which
+  costs about 30 ps at FF, and 1,045 fill inputs stay under +10 ps (`c07`). A hold ECO at
+  the top was not tried, since 1.1 keeps the top frozen.
 - The top's port registers reach 41.2 ps of the 58.8 ps bound at SS, since the fill
   registers are clocked early and the mean follows them.
 - The flow's own final report reads top hold -3.1 ps at FF, because a stage times both
   corners in one session with one reference register; sign-off times one corner a session.
-- The top's sign-off IR check in `r03-release-1.0` fed the grid at a committed table of
-  feed points from an earlier floorplan (384 VDD points, some off the pads), not at the 400
-  VDD and 372 VSS points that the release floorplan writes. The table now holds the
-  floorplan's points; on the release layouts, `signoff run --only ir` with it (a check, not a sign-off run) passes at 0.54% VDD and 0.51% VSS, against 0.53% and 0.51% before.
-- One surviving mutant (a clock-gate enable of a write-back slot) cannot change any output;
-  it is listed in the bench record, not answered by a test.
-- DRC runs on sampled windows. At the partition four draws cover 108 of its 231 windows,
-  with no violation; the top's release layout was drawn once, 396 of 1,980 windows. The SRAM is an
-  abstract with its pins only, its timing view is typical only, and power comes from a
-  simulation without cell delays.
+- Mutants. One 1.1 survivor is open: the stochastic rounding of m (`stochastic_round.sv`,
+  the NaN test of an infinite m1) shows only for a c1 outside (0, 1], which a START never
+  gives and which only a ring write of c1 between a broadcast and its arm could bring; the
+  bench does not aim that race. Two survivors are argued equivalent and get no test, and
+  the top's one survivor (a clock-gate enable of a write-back slot) cannot change any
+  output (`e02-eco-bench`). A set of the flag without a valid element cannot be told apart
+  at the ports.
+- The release run is two commands after `make signoff`, since the record has to be
+  committed between the record run and the release run.
+- The ECO's hold buffers on the flag (three BUFx2) were sized by hand from the first try,
+  and no spare cells were placed for a later metal-only ECO.
+- DRC runs on sampled windows. At the ECO partition seven draws (the sign-off run's and
+  seeds 2 to 7, which are evidence and not sign-off runs) cover 124 of its 231 windows with
+  no violation; whether each window with an ECO cell was drawn was not checked. The top was
+  drawn once, 396 of its 1,980 windows. The SRAM is an abstract with its pins only, its
+  timing view is typical only, and power comes from a simulation without cell delays.
+
+## Release 1.0
+
+Release 1.0 is commit 865f098, tagged `v1.0` (run `r03-release-1.0`). Its RTL and bench are
+`rtl/` and `tb/`, and `make signoff-1.0` signs its layouts off again with the 1.0
+configurations (`signoff/opu_partition.toml`, `signoff/opu_cluster.toml`).
 
 ## Use
 
@@ -92,19 +128,21 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, function checks with mutants at both levels, the partition flow through placement with its gate, equivalence, early sign-off and the floorplan check |
-| `make partition` | Partition from RTL to GDS and hand-off views |
-| `make cluster` | Top synthesis to GDS and views, and the IR runs |
-| `make handoff` | Both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff`, after the LEF pin check |
-| `make signoff` | Every level, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass through |
+| `make ci` | The test command: model tests of 1.0 and 1.1, function checks with mutants at both levels of 1.1 and lock and design of 1.0, the partition flow through placement with its gate, equivalence, early sign-off and the floorplan check |
+| `make partition` | 1.0 partition from RTL to GDS and hand-off views |
+| `make cluster` | 1.0 top synthesis to GDS and views, and the IR runs |
+| `make eco` | Release 1.1: the patched sources, their synthesis, the ECO stage on the 1.0 partition, its fill, GDS and views, and the top's GDS and views with them |
+| `make handoff` | Both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of 1.1 in `build/handoff`, after the LEF pin check |
+| `make signoff` | Release 1.1: 1.0, the ECO, the sign-off command on the ECO's configurations, and the own checks on its layouts; `SIGNOFF_FLAGS=--record` or `--release` pass through (`make signoff-1.0` for release 1.0) |
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of release 1.0, one module per file |
+| `eco/` | Release 1.1 as patches of the RTL, and of the bench and models |
 | `sim/` | Simulation models of the SRAM macro and the clock gate cell |
-| `tb/` | Self-checking testbench of `opu_cluster` |
+| `tb/` | Self-checking testbench of `opu_cluster`, release 1.0 |
 | `model/` | Bit-exact reference model in Python |
 | `tests/` | Model tests, unit benches, test inputs (`cases/`) |
 | `constraints/` | SDC of each level and mode |
