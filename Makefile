@@ -19,10 +19,17 @@ define stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
+# STAGE HOOKS
+# A grade may run further scripts after a stage, each on the database that the stage saved.
+# They are empty by default, so that a stage's inputs and stamp stay as they were.
+PARTITION_FLOORPLAN_HOOKS ?=
+PARTITION_SCAN_STITCH_HOOKS ?=
+hooks = $(foreach hook,$(1),$(PARTITION_FLOW) $(call layout,$(hook),$(PARTITION_LOGS)/$(notdir $(basename $(hook))).log) &&) true
+
 # PARTITION
 PARTITION := opu_partition
 PARTITION_BUILD ?= build/$(PARTITION)
-PARTITION_SDC := constraints/$(PARTITION).sdc
+PARTITION_SDC ?= constraints/$(PARTITION).sdc
 PARTITION_TOP_ONLY := opu_cluster cmd_sequencer step_unit step_% fp32_iter_% ring_head \
 	status_unit bus_slice% reset_pipe
 PARTITION_RTL := $(filter-out $(PARTITION_TOP_ONLY:%=$(RTL_DIR)/%.sv),$(wildcard $(RTL_DIR)/*.sv))
@@ -48,12 +55,14 @@ synth-partition: $(PARTITION_NETLIST)
 # Outline, SRAMs, taps, power grid, pins and the scan swap.
 $(PARTITION_STAMPS)/floorplan.sha: $(PARTITION_NETLIST) $(PARTITION_SDC) \
 		flow/common/platform.tcl flow/common/scan_swap.tcl \
-		$(addprefix flow/partition/,floorplan.tcl macros.tcl taps.tcl power.tcl pins.tcl) FORCE
+		$(addprefix flow/partition/,floorplan.tcl macros.tcl taps.tcl power.tcl pins.tcl) \
+		$(PARTITION_FLOORPLAN_HOOKS) FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS))
 
 $(PARTITION_BUILD)/floorplan.odb: $(PARTITION_STAMPS)/floorplan.sha
 	@mkdir -p $(PARTITION_LOGS)
 	$(PARTITION_FLOW) $(call layout,flow/partition/floorplan.tcl,$(PARTITION_LOGS)/floorplan.log)
+	$(call hooks,$(PARTITION_FLOORPLAN_HOOKS))
 
 floorplan-partition: $(PARTITION_BUILD)/floorplan.odb
 
@@ -67,11 +76,13 @@ $(PARTITION_BUILD)/global_place.odb: $(PARTITION_STAMPS)/global_place.sha
 	$(PARTITION_FLOW) $(call layout,flow/partition/global_place.tcl,$(PARTITION_LOGS)/global_place.log)
 
 $(PARTITION_STAMPS)/scan_stitch.sha: $(PARTITION_BUILD)/global_place.odb $(PARTITION_SDC) \
-		flow/common/platform.tcl flow/common/scan_stitch.tcl flow/partition/scan_stitch.tcl FORCE
+		flow/common/platform.tcl flow/common/scan_stitch.tcl flow/partition/scan_stitch.tcl \
+		$(PARTITION_SCAN_STITCH_HOOKS) FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS))
 
 $(PARTITION_BUILD)/scan_stitch.odb: $(PARTITION_STAMPS)/scan_stitch.sha
 	$(PARTITION_FLOW) $(call layout,flow/partition/scan_stitch.tcl,$(PARTITION_LOGS)/scan_stitch.log)
+	$(call hooks,$(PARTITION_SCAN_STITCH_HOOKS))
 
 $(PARTITION_STAMPS)/repair.sha: $(PARTITION_BUILD)/scan_stitch.odb $(PARTITION_SDC) \
 		flow/common/platform.tcl flow/partition/repair.tcl FORCE

@@ -5,11 +5,12 @@
 
 CLUSTER := opu_cluster
 CLUSTER_BUILD ?= build/$(CLUSTER)
-CLUSTER_SDC := constraints/$(CLUSTER).sdc
+CLUSTER_SDC ?= constraints/$(CLUSTER).sdc
+CLUSTER_PLACE_HOOKS ?=
 CLUSTER_STAMPS := $(CLUSTER_BUILD)/stamps
 CLUSTER_LOGS := $(CLUSTER_BUILD)/logs
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/$(CLUSTER).v
-CLUSTER_RTL := $(wildcard rtl/*.sv)
+CLUSTER_RTL ?= $(wildcard $(or $(RTL_DIR),rtl)/*.sv)
 
 CLUSTER_PARTITION_BUILD ?= build/opu_partition
 CLUSTER_PARTITION_LEF ?= $(CLUSTER_PARTITION_BUILD)/views/opu_partition.lef
@@ -34,7 +35,7 @@ $(CLUSTER_BUILD)/synth/$(CLUSTER).v: $(CLUSTER_STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	SYNTH_MACRO_LIBS=$(CLUSTER_PARTITION_LIB_SS) SYNTH_MACRO_LEFS=$(CLUSTER_PARTITION_LEF) \
 		SYNTH_BLACKBOXES=opu_partition SYNTH_ALLOW_CELLS='DFFASRHQNx1_*' \
-		$(call synthesize,$(CLUSTER),$(CLUSTER_SDC),$(@D),rtl/opu_pkg.sv rtl/$(CLUSTER).sv)
+		$(call synthesize,$(CLUSTER),$(CLUSTER_SDC),$(@D),$(RTL_DIR)/opu_pkg.sv $(RTL_DIR)/$(CLUSTER).sv)
 
 synth-cluster: $(CLUSTER_NETLIST)
 
@@ -57,11 +58,13 @@ floorplan-cluster: $(CLUSTER_BUILD)/1_floorplan.odb
 # Global placement, port buffers, repair and detailed placement, each saved.
 $(CLUSTER_STAMPS)/place.sha: $(CLUSTER_BUILD)/1_floorplan.odb $(CLUSTER_SDC) \
 		$(CLUSTER_PARTITION_LIB_SS) flow/common/platform.tcl flow/cluster/design.tcl \
-		flow/cluster/place.tcl flow/cluster/join_regions.tcl FORCE
+		flow/cluster/place.tcl flow/cluster/join_regions.tcl $(CLUSTER_PLACE_HOOKS) FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS))
 
 $(CLUSTER_BUILD)/2_place.odb: $(CLUSTER_STAMPS)/place.sha
 	$(CLUSTER_FLOW) $(call layout,flow/cluster/place.tcl,$(CLUSTER_LOGS)/place.log)
+	$(foreach hook,$(CLUSTER_PLACE_HOOKS),$(CLUSTER_FLOW) \
+		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 	@head -3 $(CLUSTER_BUILD)/reports/2_place_setup.txt
 
 place-cluster: $(CLUSTER_BUILD)/2_place.odb

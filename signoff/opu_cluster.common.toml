@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/opu_cluster.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/opu_cluster_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

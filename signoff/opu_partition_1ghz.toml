@@ -1,0 +1,84 @@
+include = ["signoff/opu_partition.limits.toml", "signoff/opu_partition.common.toml"]
+name = "opu_partition-1ghz"
+design = "designs/opu_partition_1ghz.json"
+
+# RELEASE 2.0
+# The 1.1 function on a new base at core_clk 1,000 ps, with spare cells.
+[files]
+synth = "build/opu_partition_1ghz/synth/opu_partition.v"
+def = "build/opu_partition_1ghz/final/opu_partition.def"
+gds = "build/opu_partition_1ghz/final/opu_partition.gds"
+
+# PORT BUDGETS
+# Derived again from the top's arrivals at 1,000 ps, see the integration notes, section Partition
+# budgets of release 2.0. wb_ready comes from a register of the two-entry write-back slice.
+[[timing.port]]
+name = "fill_peek_*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_ready"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/opu_partition_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opu_partition_1ghz.sdc"]
+
+# CROSSINGS OF RELEASE 1.1
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.grad_zeroed_q"]
+reason = "the gradient guard flag, a status level read over the ring like the other STATUS bits"
+
+# GRADE TARGETS
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
