@@ -67,7 +67,7 @@ if {$shift_mode} {
     set scan_budget 4000
 } else {
     set from_slice 350          ;# top register slice, then top wiring
-    set from_cluster 680        ;# cluster port passed through unregistered
+    set from_cluster 600        ;# cluster port passed through unregistered, 571 ps flat
     set to_slice 350
     set to_cluster 650          ;# AND gate at the top, then the cluster port
     set ring_budget 3000

@@ -7,6 +7,7 @@ CLUSTER := opu_cluster
 CLUSTER_BUILD ?= build/$(CLUSTER)
 CLUSTER_SDC ?= constraints/$(CLUSTER).sdc
 CLUSTER_PLACE_HOOKS ?=
+CLUSTER_CTS_HOOKS ?=
 CLUSTER_STAMPS := $(CLUSTER_BUILD)/stamps
 CLUSTER_LOGS := $(CLUSTER_BUILD)/logs
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/$(CLUSTER).v
@@ -78,11 +79,14 @@ CLUSTER_STAGE_INPUTS := $(CLUSTER_SDC) $(CLUSTER_PARTITION_LIB_SS) $(CLUSTER_PAR
 	flow/common/platform.tcl flow/common/corners.tcl flow/cluster/corners.tcl \
 	flow/cluster/join_regions.tcl
 
-$(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_BUILD)/2_place.odb $(CLUSTER_STAGE_INPUTS) flow/cluster/cts.tcl FORCE
+$(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_BUILD)/2_place.odb $(CLUSTER_STAGE_INPUTS) flow/cluster/cts.tcl \
+		$(CLUSTER_CTS_HOOKS) FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS))
 
 $(CLUSTER_BUILD)/3_cts.odb: $(CLUSTER_STAMPS)/cts.sha
 	$(CLUSTER_STAGE_FLOW) $(call layout,flow/cluster/cts.tcl,$(CLUSTER_LOGS)/cts.log)
+	$(foreach hook,$(CLUSTER_CTS_HOOKS),$(CLUSTER_STAGE_FLOW) \
+		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 	@cat $(CLUSTER_BUILD)/reports/3_cts_figures.txt
 
 $(CLUSTER_STAMPS)/post_cts.sha: $(CLUSTER_BUILD)/3_cts.odb $(CLUSTER_STAGE_INPUTS) \

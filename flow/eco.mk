@@ -108,7 +108,7 @@ eco-own-checks: eco
 		LEVELS_PARTITION_NETLIST=$(ECO_PARTITION)/views/opu_partition.v LEVELS_BUMPS=$(ECO_CLUSTER)/bumps.txt \
 		LEVELS_TOP_SPEF=$(ECO_CLUSTER)/views/opu_cluster.spef LEVELS_PARTITION_SPEF=$(ECO_PARTITION)/views/opu_partition.spef \
 		LEVELS_IR_RUNS="--partition-run opu_partition-eco --top-run opu_cluster-eco"
-	$(MAKE) --no-print-directory handoff-collect lef-pins-bad CLUSTER_BUILD=$(ECO_CLUSTER) \
+	$(MAKE) --no-print-directory handoff-collect lef-pins-bad HANDOFF_OUT=build/handoff/1.1 CLUSTER_BUILD=$(ECO_CLUSTER) \
 		CLUSTER_PARTITION_BUILD=$(ECO_PARTITION)
 
 # SIGN-OFF OF THE ECO

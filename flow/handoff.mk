@@ -1,5 +1,6 @@
 # HAND-OFF
-.PHONY: handoff handoff-1.0 handoff-collect lef-pins lef-pins-bad view-timing
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-collect lef-pins lef-pins-bad \
+	view-timing
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_CHECKS ?= build/handoff_checks
@@ -7,13 +8,25 @@ HANDOFF_INTERFACE := doc/interface.rst
 HANDOFF_PARTITION = $(CLUSTER_PARTITION_BUILD)
 HANDOFF_CLUSTER_VIEWS = $(CLUSTER_BUILD)/views
 HANDOFF_CLUSTER_LEF = $(HANDOFF_CLUSTER_VIEWS)/$(CLUSTER).lef
+HANDOFF_CLUSTER_SDCS ?= constraints/opu_cluster.sdc constraints/opu_cluster_shift.sdc
+HANDOFF_PARTITION_SDC ?= constraints/opu_partition.sdc
+HANDOFF_SPARES ?=
 
 # This file is read before the partition's variables are set, so the paths above are expanded
 # in the recipes and the rule below names the stages by their make targets.
-# make handoff gathers release 1.1, the ECO's layouts, and handoff-1.0 the 1.0 layouts.
-handoff: eco
-	$(MAKE) --no-print-directory handoff-collect CLUSTER_BUILD=build/opu_cluster_eco \
-		CLUSTER_PARTITION_BUILD=build/opu_partition_eco
+# make handoff gathers both grades, each in its own folder: release 1.1 from the ECO's layouts
+# and release 2.0 from its own. handoff-1.0 gathers the 1.0 layouts.
+handoff: handoff-1.1 handoff-2.0
+
+handoff-1.1: eco
+	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff/1.1 \
+		CLUSTER_BUILD=build/opu_cluster_eco CLUSTER_PARTITION_BUILD=build/opu_partition_eco
+
+handoff-2.0: speed
+	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff/2.0 \
+		CLUSTER_BUILD=build/opu_cluster_1ghz CLUSTER_PARTITION_BUILD=build/opu_partition_1ghz \
+		HANDOFF_CLUSTER_SDCS="constraints/opu_cluster_1ghz.sdc constraints/opu_cluster_1ghz_shift.sdc" \
+		HANDOFF_PARTITION_SDC=constraints/opu_partition_1ghz.sdc HANDOFF_SPARES="$(SPEED_SPARES)"
 
 handoff-1.0: gds-cluster views-cluster gds-partition views-partition
 	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff-1.0
@@ -26,8 +39,10 @@ handoff_level = rm -rf $(HANDOFF_OUT)/$(2) && mkdir -p $(HANDOFF_OUT)/$(2) && \
 # The cluster has a constraint file for each mode. The partition's one file takes the mode
 # from SIGNOFF_MODE (func or shift).
 handoff-collect: lef-pins view-timing
-	$(call handoff_level,$(CLUSTER_BUILD),$(CLUSTER),constraints/$(CLUSTER).sdc constraints/$(CLUSTER)_shift.sdc)
-	$(call handoff_level,$(HANDOFF_PARTITION),$(PARTITION),constraints/$(PARTITION).sdc)
+	$(call handoff_level,$(CLUSTER_BUILD),$(CLUSTER),$(HANDOFF_CLUSTER_SDCS))
+	$(call handoff_level,$(HANDOFF_PARTITION),$(PARTITION),$(HANDOFF_PARTITION_SDC))
+	$(foreach level,$(HANDOFF_SPARES),python3 scripts/spare_list.py --def $(word 2,$(subst :, ,$(level))) \
+		--expect $(word 3,$(subst :, ,$(level))) --out $(HANDOFF_OUT)/$(word 1,$(subst :, ,$(level)))/spare_cells.csv &&) true
 	cd $(HANDOFF_OUT) && find $(CLUSTER) $(PARTITION) view_timing.rst -type f | LC_ALL=C sort \
 		| xargs sha256sum > manifest.sha256
 	@echo "$$(wc -l < $(HANDOFF_OUT)/manifest.sha256) files in $(HANDOFF_OUT), hashes in manifest.sha256"
@@ -69,6 +84,6 @@ VIEW_TIMING_CORNERS := SS FF
 VIEW_TIMING_DRIVER_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz
 
 view-timing:
-	python3 scripts/view_timing.py --sdc constraints/$(CLUSTER).sdc --out $(HANDOFF_OUT)/view_timing.rst \
+	python3 scripts/view_timing.py --sdc $(firstword $(HANDOFF_CLUSTER_SDCS)) --out $(HANDOFF_OUT)/view_timing.rst \
 		$(foreach corner,$(VIEW_TIMING_CORNERS),--lib $(corner)=$(HANDOFF_CLUSTER_VIEWS)/$(CLUSTER)_$(corner).lib \
 		--driver-lib $(corner)=$(call VIEW_TIMING_DRIVER_LIB,$(corner)))

@@ -16,6 +16,8 @@ LEVELS_PARTITION_SPEF ?= build/opu_partition/views/opu_partition.spef
 LEVELS_BUMPS ?= build/opu_cluster/bumps.txt
 LEVELS_IDEAL ?=  # 1 for a stage before the clock tree
 LEVELS_IR_RUNS ?=  # the sign-off run folders that give power, where not the levels' names
+LEVELS_FUNC_SDC ?= constraints/opu_cluster.sdc
+LEVELS_SHIFT_SDC ?= constraints/opu_cluster_shift.sdc
 
 # OpenSTA times the hierarchy as each level's SPEF describes it. The router, which merges the
 # levels into one netlist, timed some paths through partition pins 10 ps apart from it, so it
@@ -32,18 +34,19 @@ levels-bad: flat-timing-bad clock-tree-bad targets-bad flat-ir-bad
 # FLAT TIMING
 flat-timing:
 	$(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
-		--out $(LEVELS_BUILD)/flat_timing
+		--func-sdc $(LEVELS_FUNC_SDC) --shift-sdc $(LEVELS_SHIFT_SDC) --out $(LEVELS_BUILD)/flat_timing
 
 flat-timing-bad:
 	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
-		--func-sdc tests/cases/flat_timing_uncertainty.sdc --out $(LEVELS_BUILD)/flat_timing_bad; then \
+		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc $(LEVELS_SHIFT_SDC) \
+		--out $(LEVELS_BUILD)/flat_timing_bad; then \
 		echo "the flat timing check passed 600 ps of uncertainty"; exit 1; fi
 
 # PORT GROUPS
 # Flat slack and port arrival of each port group in func, beside the timing views' table.
 port-groups:
 	$(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
-		--report scripts/port_groups.tcl --out $(LEVELS_BUILD)/port_groups
+		--func-sdc $(LEVELS_FUNC_SDC) --report scripts/port_groups.tcl --out $(LEVELS_BUILD)/port_groups
 
 # CLOCK TREE
 # Both clocks at SS, TT and FF. The second bad case takes the FF Liberty away, which must fail
@@ -51,7 +54,7 @@ port-groups:
 TREE_NO_FF = $(LEVELS_BUILD)/clock_tree_no_ff
 
 clock-tree:
-	$(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --out $(LEVELS_BUILD)/clock_tree
+	$(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --sdc $(LEVELS_FUNC_SDC) --out $(LEVELS_BUILD)/clock_tree
 
 clock-tree-bad:
 	@if $(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --sdc tests/cases/clock_tree_late_port.sdc \

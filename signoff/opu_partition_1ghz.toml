@@ -15,7 +15,7 @@ gds = "build/opu_partition_1ghz/final/opu_partition.gds"
 [[timing.port]]
 name = "fill_peek_*"
 modes = ["func"]
-input_ns = [0.0, 0.68]
+input_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -143,13 +143,20 @@ foreach entry $anchors {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$kind]
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
             set pin [[$iterm getMTerm] getName]
             if {$kind eq "flop" && $pin eq "CLK"} {
-                $iterm connect [$block findNet $clock_port]
-            } else {
+                set clock_net [[$block findBTerm $clock_port] getNet]
+                $iterm connect $clock_net
+            } elseif {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
                 $iterm connect $tie_net
             }
+        }
+        if {$kind eq "flop" && [[$inst findITerm CLK] getNet] eq "NULL"} {
+            error "${prefix}_flop has no clock"
+        }
+        if {$kind eq "flop"} {
+            # Scripts that walk the flops expect a net on QN.
+            [$inst findITerm QN] connect [odb::dbNet_create $block ${prefix}_q]
         }
         lappend cells $inst
     }

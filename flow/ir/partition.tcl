@@ -23,13 +23,16 @@ foreach line [split [read $rc_values] \n] {
 close $rc_values
 
 # PLANNED CURRENT
-# The partition draws its planned 30 mW. Each SRAM takes the 2.69 pJ a clocked cycle of its
-# Liberty view at 850 MHz, as if clocked every cycle, and the rest is spread evenly over the
-# cells, which have no activity yet. Both shares scale with the factor of the run.
+# The partition draws its planned power, 30 mW at 850 MHz unless IR_POWER gives another. Each
+# SRAM takes the 2.69 pJ a clocked cycle of its Liberty view at the core clock, as if clocked
+# every cycle, and the rest is spread evenly over the cells, which have no activity yet. Both
+# shares scale with the factor of the run.
 set supply 0.63
 set scale $::env(IR_SCALE)
-set partition_power [expr {0.030 * $scale}]
-set sram_power [expr {2.69e-12 * 850e6 * $scale}]
+set planned [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : 0.030}]
+set clock_hz [expr {[info exists ::env(IR_CLOCK_HZ)] ? $::env(IR_CLOCK_HZ) : 850e6}]
+set partition_power [expr {$planned * $scale}]
+set sram_power [expr {2.69e-12 * $clock_hz * $scale}]
 set cells {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -56,8 +59,8 @@ puts [format "planned power %.1f mW: %d SRAMs at %.2f mW, %d cells share %.1f mW
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set summary [open $out/summary.txt w]
-puts $summary [format "planned power %.1f mW (%.2f times 30 mW), %.3f V, fed from the M6 pins" \
-    [expr {$partition_power * 1e3}] $scale $supply]
+puts $summary [format "planned power %.1f mW (%.2f times %g mW), %.3f V, fed from the M6 pins" \
+    [expr {$partition_power * 1e3}] $scale [expr {$planned * 1e3}] $supply]
 foreach net_name {VDD VSS} {
     analyze_power_grid -net $net_name \
         -voltage_file $out/$net_name.voltage.csv -error_file $out/$net_name.errors.txt
