@@ -1,8 +1,7 @@
 # RELEASE 2.0, THE 1.0 GHZ GRADE
 # The partition's constraints of release 1.1 with core_clk at 1,000 ps and its port budgets
 # derived again from the top's arrivals at that period (doc/integration.rst, "Partition
-# budgets of release 2.0"). wb_ready now comes from a register of the top's write-back slice,
-# which holds two entries in this grade, so it joins the slice inputs.
+# budgets of release 2.0").
 set func_period 1000
 
 # MODE
@@ -61,6 +60,7 @@ set ring_outside [at_mean_arrival ring_clk]
 if {$shift_mode} {
     set from_slice 4000
     set from_cluster 4000
+    set from_port_ready 4000
     set to_slice 4000
     set to_cluster 4000
     set ring_budget 4000
@@ -68,6 +68,7 @@ if {$shift_mode} {
 } else {
     set from_slice 350          ;# top register slice, then top wiring
     set from_cluster 600        ;# cluster port passed through unregistered, 571 ps flat
+    set from_port_ready 680     ;# wbN_ready through the write-back slice, 672 ps flat
     set to_slice 350
     set to_cluster 650          ;# AND gate at the top, then the cluster port
     set ring_budget 3000
@@ -75,13 +76,16 @@ if {$shift_mode} {
 }
 
 # CORE_CLK INPUTS
-set slice_inputs [get_ports {fill_valid fill_data[*] fill_row[*] fill_operand[*] fill_beat[*] wb_taken wb_ready step_arm core_rst_n}]
+set slice_inputs [get_ports {fill_valid fill_data[*] fill_row[*] fill_operand[*] fill_beat[*] wb_taken step_arm core_rst_n}]
 set_input_delay {*}$core_outside -max $from_slice $slice_inputs
 set_input_delay {*}$core_outside -min 0 $slice_inputs
 
 set cluster_inputs [get_ports {fill_peek_valid fill_peek_row[*]}]
 set_input_delay {*}$core_outside -max $from_cluster $cluster_inputs
 set_input_delay {*}$core_outside -min 0 $cluster_inputs
+
+set_input_delay {*}$core_outside -max $from_port_ready [get_ports wb_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports wb_ready]
 
 # CORE_CLK OUTPUTS
 set slice_outputs [get_ports {wb_valid wb_data[*] wb_row[*] wb_operand[*] wb_beat[*] step_done busy fill_error param_error}]

@@ -6,6 +6,7 @@
 CLUSTER := opu_cluster
 CLUSTER_BUILD ?= build/$(CLUSTER)
 CLUSTER_SDC ?= constraints/$(CLUSTER).sdc
+CLUSTER_FLOORPLAN_HOOKS ?=
 CLUSTER_PLACE_HOOKS ?=
 CLUSTER_CTS_HOOKS ?=
 CLUSTER_STAMPS := $(CLUSTER_BUILD)/stamps
@@ -46,12 +47,15 @@ CLUSTER_FLOORPLAN_SCRIPTS := $(addprefix flow/cluster/,design.tcl floorplan.tcl 
 	pins.tcl regions.tcl taps.tcl pdn.tcl bumps.tcl)
 
 $(CLUSTER_STAMPS)/floorplan.sha: $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(CLUSTER_PARTITION_LEF) \
-		$(CLUSTER_PARTITION_LIB_SS) flow/common/platform.tcl $(CLUSTER_FLOORPLAN_SCRIPTS) FORCE
+		$(CLUSTER_PARTITION_LIB_SS) flow/common/platform.tcl $(CLUSTER_FLOORPLAN_SCRIPTS) \
+		$(CLUSTER_FLOORPLAN_HOOKS) FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS))
 
 $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_STAMPS)/floorplan.sha
 	@mkdir -p $(CLUSTER_LOGS)
 	$(CLUSTER_FLOW) $(call layout,flow/cluster/floorplan.tcl,$(CLUSTER_LOGS)/floorplan.log)
+	$(foreach hook,$(CLUSTER_FLOORPLAN_HOOKS),$(CLUSTER_FLOW) \
+		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 
 floorplan-cluster: $(CLUSTER_BUILD)/1_floorplan.odb
 

@@ -4,7 +4,7 @@
 # folder like the ECO's. Its constraints, the extra power straps and the spare cells come in
 # through new files and the stage hooks, so every 1.x stage keeps its inputs and its stamp.
 .PHONY: speed speed-sources partition-1ghz cluster-1ghz place-partition-1ghz place-cluster-1ghz ir-grid-1ghz \
-	speed-own-checks signoff-1ghz signoff-1ghz-partition signoff-1ghz-cluster
+	speed-own-checks signoff-1ghz signoff-1ghz-partition signoff-1ghz-cluster bench-offgrid
 
 SPEED_SOURCES := build/speed/src
 SPEED_PATCHES := eco/rtl.patch eco/bench.patch speed/rtl.patch
@@ -50,7 +50,8 @@ place-partition-1ghz: speed-sources
 # cells once it is placed.
 SPEED_CLUSTER_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(SPEED_SOURCES)/rtl \
 	CLUSTER_BUILD=$(SPEED_CLUSTER) CLUSTER_SDC=constraints/opu_cluster_1ghz.sdc \
-	CLUSTER_PARTITION_BUILD=$(SPEED_PARTITION) CLUSTER_PLACE_HOOKS=flow/cluster/spares.tcl \
+	CLUSTER_PARTITION_BUILD=$(SPEED_PARTITION) CLUSTER_FLOORPLAN_HOOKS=flow/cluster/regions_spine.tcl \
+	CLUSTER_PLACE_HOOKS=flow/cluster/spares.tcl \
 	CLUSTER_CTS_HOOKS=flow/cluster/scan_tails.tcl
 
 cluster-1ghz: partition-1ghz
@@ -126,3 +127,10 @@ signoff-1ghz-cluster: cluster-1ghz signoff-1ghz-partition
 
 signoff-1ghz: signoff-1ghz-partition signoff-1ghz-cluster
 	$(MAKE) --no-print-directory speed-own-checks
+
+# BENCH OFF THE RING'S GRID
+# At 1.0 ns the ring clock is exactly ten core periods, so the clocks keep one phase. The same
+# bench at 0.9935 ns lets the phases drift, as at 1.176 ns. Evidence beside sign-off, not a
+# sign-off run.
+bench-offgrid: speed-sources
+	scripts/bench_period.sh $(SPEED_SOURCES) 0.9935 build/bench_offgrid

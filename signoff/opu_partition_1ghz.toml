@@ -11,11 +11,18 @@ gds = "build/opu_partition_1ghz/final/opu_partition.gds"
 
 # PORT BUDGETS
 # Derived again from the top's arrivals at 1,000 ps, see the integration notes, section Partition
-# budgets of release 2.0. wb_ready comes from a register of the two-entry write-back slice.
+# budgets of release 2.0.
 [[timing.port]]
 name = "fill_peek_*"
 modes = ["func"]
 input_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_ready"
+modes = ["func"]
+input_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
