@@ -1,23 +1,23 @@
 # CHECKS ON EVERY LANDING
 .PHONY: ci model-tests function-partition function-cluster function-eco-partition function-eco-cluster \
-	gate-partition gate-partition-bad early-partition early-cluster
+	function-1ghz-partition function-1ghz-cluster flow-1ghz gate-partition gate-partition-bad \
+	early-partition early-cluster early-1ghz-partition early-1ghz-cluster
 
 CI_OUT := build/ci
 SIGNOFF_JOBS := 12
 
 ci: model-tests function-cluster function-partition function-eco-cluster function-eco-partition \
-	gate-partition gate-partition-bad \
-	check-partition check-partition-bad equiv-partition equiv-partition-bad \
-	early-partition early-cluster
+	function-1ghz-cluster function-1ghz-partition flow-1ghz early-1ghz-partition early-1ghz-cluster
 
-model-tests: eco-sources
+model-tests: eco-sources speed-sources
 	python3 -m pytest tests/model -q
 	python3 -m pytest $(ECO_SOURCES)/tests/model -q
+	python3 -m pytest $(SPEED_SOURCES)/tests/model -q
 
 # FUNCTION
-# The ECO's configurations hold the released function (1.1): lock, design, bench and mutants at
-# both levels, and coverage over the whole RTL at the top. The 1.0 configurations keep lock and
-# design. A run that fails stays listed in the pending list.
+# The function checks run once, on the 2.0 sources: lock, design, bench and mutants at both
+# levels, and coverage over the whole RTL at the top. The 1.0 and 1.1 configurations keep lock
+# and design. A run that fails stays listed in the pending list.
 function-cluster:
 	signoff run signoff/opu_cluster.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-cluster
 
@@ -25,12 +25,26 @@ function-partition:
 	signoff run signoff/opu_partition.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-partition
 
 function-eco-cluster: eco-sources
-	signoff run signoff/opu_cluster_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/function-eco-cluster
+	signoff run signoff/opu_cluster_eco.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-eco-cluster
 
 function-eco-partition: eco-sources
-	signoff run signoff/opu_partition_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/function-eco-partition
+	signoff run signoff/opu_partition_eco.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-eco-partition
+
+function-1ghz-cluster: speed-sources
+	signoff run signoff/opu_cluster_1ghz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-1ghz-cluster
+
+function-1ghz-partition: speed-sources
+	signoff run signoff/opu_partition_1ghz.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-1ghz-partition
+
+# 2.0 PARTITION THROUGH PLACEMENT
+# The 2.0 partition's stages up to detailed placement, with the placement gate, the floorplan
+# and scan check and the equivalence of its synthesized and placed netlists, each also refusing
+# its bad case.
+flow-1ghz: speed-sources
+	$(SPEED_PARTITION_MAKE) gate-partition gate-partition-bad check-partition check-partition-bad \
+		equiv-partition equiv-partition-bad
 
 # GLOBAL PLACEMENT GATE
 # The stitched placement of the partition: no unconstrained endpoint, no constraint that
@@ -62,6 +76,16 @@ early-partition: place-partition
 
 early-cluster: synth-cluster views-partition
 	signoff run signoff/opu_cluster.toml --early $(CLUSTER_NETLIST) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-cluster
+
+early-1ghz-partition: flow-1ghz
+	signoff run signoff/opu_partition_1ghz.toml --early $(SPEED_PARTITION)/scan_stitch.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early-1ghz-partition
+
+early-1ghz-cluster: speed-sources
+	$(SPEED_PARTITION_MAKE) views-partition
+	$(SPEED_CLUSTER_MAKE) synth-cluster
+	signoff run signoff/opu_cluster_1ghz.toml --early $(SPEED_CLUSTER)/synth/opu_cluster.v -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early-1ghz-cluster
 
 include scripts/checks.mk
 include scripts/levels.mk

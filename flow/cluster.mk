@@ -9,6 +9,7 @@ CLUSTER_SDC ?= constraints/$(CLUSTER).sdc
 CLUSTER_FLOORPLAN_HOOKS ?=
 CLUSTER_PLACE_HOOKS ?=
 CLUSTER_CTS_HOOKS ?=
+CLUSTER_DETAIL_ROUTE_HOOKS ?=
 CLUSTER_STAMPS := $(CLUSTER_BUILD)/stamps
 CLUSTER_LOGS := $(CLUSTER_BUILD)/logs
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/$(CLUSTER).v
@@ -118,11 +119,13 @@ $(CLUSTER_BUILD)/5_global_route.odb: $(CLUSTER_STAMPS)/global_route.sha
 	@cat $(CLUSTER_BUILD)/reports/5_global_route_figures.txt
 
 $(CLUSTER_STAMPS)/detail_route.sha: $(CLUSTER_BUILD)/5_global_route.odb $(CLUSTER_STAGE_INPUTS) \
-		flow/cluster/detail_route.tcl FORCE
+		flow/cluster/detail_route.tcl $(CLUSTER_DETAIL_ROUTE_HOOKS) FORCE
 	$(call stamp,$(PNR_VERSION) threads $(CLUSTER_ROUTE_THREADS))
 
 $(CLUSTER_BUILD)/6_detail_route.odb: $(CLUSTER_STAMPS)/detail_route.sha
 	$(CLUSTER_ROUTE_FLOW) $(call layout,flow/cluster/detail_route.tcl,$(CLUSTER_LOGS)/detail_route.log)
+	$(foreach hook,$(CLUSTER_DETAIL_ROUTE_HOOKS),$(CLUSTER_ROUTE_FLOW) \
+		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 	@cat $(CLUSTER_BUILD)/reports/6_detail_route_figures.txt
 
 route-cluster: $(CLUSTER_BUILD)/6_detail_route.odb

@@ -41,6 +41,7 @@ partition-1ghz: speed-sources
 # The hooks source the shared spare-cell script, which their stages' stamps must see.
 $(SPEED_PARTITION)/stamps/scan_stitch.sha: flow/common/spares.tcl
 $(SPEED_CLUSTER)/stamps/place.sha: flow/common/spares.tcl
+$(SPEED_CLUSTER)/stamps/detail_route.sha: flow/cluster/eco_scan.tcl
 
 place-partition-1ghz: speed-sources
 	$(SPEED_PARTITION_MAKE) place-partition
@@ -52,7 +53,10 @@ SPEED_CLUSTER_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(SPEED_SOURCES)/rtl \
 	CLUSTER_BUILD=$(SPEED_CLUSTER) CLUSTER_SDC=constraints/opu_cluster_1ghz.sdc \
 	CLUSTER_PARTITION_BUILD=$(SPEED_PARTITION) CLUSTER_FLOORPLAN_HOOKS=flow/cluster/regions_spine.tcl \
 	CLUSTER_PLACE_HOOKS=flow/cluster/spares.tcl \
-	CLUSTER_CTS_HOOKS=flow/cluster/scan_tails.tcl
+	CLUSTER_CTS_HOOKS="flow/cluster/fill_port_clock.tcl flow/cluster/scan_tails.tcl" \
+	CLUSTER_DETAIL_ROUTE_HOOKS="$(SPEED_ECO_HOOKS)"
+
+SPEED_ECO_HOOKS := flow/cluster/eco_scan_ff.tcl flow/cluster/eco_scan_ss.tcl flow/cluster/eco_hold.tcl
 
 cluster-1ghz: partition-1ghz
 	$(SPEED_CLUSTER_MAKE) cluster

@@ -1,0 +1,2 @@
+set eco_corner FF
+source flow/cluster/eco_scan.tcl
