@@ -5,9 +5,13 @@ SIGNOFF_OUT := build/signoff
 # For example --record, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 is the ECO on the 1.0 databases, which make builds first. Release 1.0 stays
-# buildable and can be signed off again with signoff-1.0.
-signoff: signoff-eco
+# make signoff builds 1.0 as the ECO's start, the 1.1 ECO and release 2.0, and then signs off
+# 1.1 and 2.0 one after the other, each with its own checks, since sign-off runs side by side
+# ran out of memory. Release 1.0 stays buildable and can be signed off again with signoff-1.0.
+signoff:
+	$(MAKE) --no-print-directory eco speed
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-1ghz
 
 signoff-1.0: signoff-partition signoff-cluster own-checks
 

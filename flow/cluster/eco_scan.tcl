@@ -14,12 +14,13 @@ extract_parasitics -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 
-# PORT INPUT ENDPOINTS
-# Slack of every endpoint behind a fill or write-back ready input: hold at FF, setup at SS.
+# ENDPOINTS
+# Hold at FF of every endpoint within 10 ps of a miss, and setup at SS of every endpoint, so
+# that the ECO knows what room each register it touches has.
 set check [expr {$corner eq "SS" ? "max" : "min"}]
-set inputs [get_ports {fill*_valid fill*_data[*] fill*_row[*] fill*_operand[*] fill*_beat[*] wb*_ready}]
-set paths [find_timing_paths -path_delay $check -from $inputs -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 1e9]
+set limit [expr {$corner eq "SS" ? 1e9 : 10.0}]
+set paths [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $limit]
 set table [open $out/reports/eco_scan_$corner.tsv w]
 set worst ""
 foreach path $paths {

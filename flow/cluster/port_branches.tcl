@@ -1,0 +1,120 @@
+source flow/cluster/corners.tcl
+open_cluster $out/3_cts.odb 1
+set slow [sta::find_scene slow]
+
+# PORT REGISTER BRANCHES AT 1.0 GHZ
+# The tree balances each fill slice's port registers to 55 ps ahead of the strip flops by
+# delaying the early ones only. In the 2.0 layout the fill registers came 17 to 53 ps late at
+# SS, and their inputs missed hold at FF, while the write-back registers of strips 4 and 5,
+# on the strip trees, came up to 67 ps after the mean of the port registers, over the clocks
+# check's bound of 50 ps at this period. The builder had put a buffer of fanout one below
+# each fill slice's clock gate. Here that buffer is taken out and each fill branch buffer
+# becomes the tree's largest. A write-back slice whose registers stand more than 30 ps after
+# the mean of the bus slice registers gets a branch of its own from the strip's feed for its
+# clock gate, as the fill slices have. Moving every write-back slice so would pull the mean
+# early, and the partitions' fill_ready outputs, which count from it, then missed setup by
+# 26 ps. The valid and taken flops of every slice, which drive wb_valid and come last on the
+# strip trees, take that branch in any case.
+proc group_arrivals {} {
+    set groups {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![regexp {^u_(fill|wb)_slice(\d)\.} $name -> kind strip]} continue
+        set arrival [pin_clock_arrival $pin $::slow]
+        if {$arrival ne ""} {
+            dict lappend groups $kind$strip $arrival
+        }
+    }
+    return $groups
+}
+
+proc group_means {} {
+    set groups [group_arrivals]
+    set line {}
+    foreach group [lsort [dict keys $groups]] {
+        set arrivals [dict get $groups $group]
+        lappend line [format "%s %.1f" $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    }
+    return [join $line ", "]
+}
+
+estimate_parasitics -placement
+puts "Bus slice registers at SS before: [group_means]"
+
+# BUFFERS BELOW THE FILL CLOCK GATES
+set single {}
+foreach slice {fill} {
+    for {set strip 0} {$strip < 8} {incr strip} {
+        set gate [$block findInst u_${slice}_slice$strip.u_cg_beat.u_icg]
+        set loads {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
+            lappend single [[lindex $loads 0] getName]
+        }
+    }
+}
+puts "Single-fanout buffers under the slice clock gates taken out: [llength $single]"
+if {[llength $single]} {
+    remove_buffers {*}$single
+}
+
+# FILL BRANCHES
+set large [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+for {set strip 0} {$strip < 8} {incr strip} {
+    set branch [$block findInst clk_fill_port$strip]
+    $branch setDoNotTouch 0
+    $branch swapMaster $large
+    $branch setDoNotTouch 1
+}
+
+# WRITE-BACK BRANCHES
+join_regions
+detailed_placement
+estimate_parasitics -placement
+set groups [group_arrivals]
+set all {}
+dict for {group arrivals} $groups {
+    lappend all {*}$arrivals
+}
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+for {set strip 0} {$strip < 8} {incr strip} {
+    set arrivals [dict get $groups wb$strip]
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    set feed [[[$block findInst clk_fill_port$strip] findITerm A] getNet]
+    set gate [$block findInst u_wb_slice$strip.u_cg_beat.u_icg]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_wb_slice$strip\\.(valid_q|wb_taken)" [$inst getName]]} {
+            lappend pins [$inst findITerm CLK]
+        }
+    }
+    if {$late > 30.0} {
+        lappend pins [$gate findITerm CLK]
+    }
+    set branch [odb::dbInst_create $block $branch_master clk_wb_port$strip]
+    set branch_net [odb::dbNet_create $block clk_wb_port${strip}_net]
+    $branch_net setSigType CLOCK
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $branch_net
+    }
+    [$branch findITerm Y] connect $branch_net
+    [$branch findITerm A] connect $feed
+    $branch setLocation {*}[$gate getLocation]
+    $branch setPlacementStatus PLACED
+    $branch setDoNotTouch 1
+    puts [format "clk_wb_port%d drives %d clock pins; the slice's registers were %.1f ps after the mean of %.1f ps" \
+        $strip [llength $pins] $late $mean]
+}
+join_regions
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+puts "Bus slice registers at SS after: [group_means]"
+save_stage 3_cts
