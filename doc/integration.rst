@@ -4,15 +4,17 @@ Integration notes
 ``opu_cluster`` is placed on the base die as one hard block. It contains eight copies of the
 hardened partition ``opu_partition`` (``u_part0`` to ``u_part7``) in two rows of four, with
 the top logic in a spine between the rows and in a strip along the north and the south edge.
-``core_clk`` runs at 850 MHz (1.176 ns) and is signed off at SS, 0.63 V, 100 C. ``ring_clk``
-runs at 100 MHz and is asynchronous to it. Ports, registers and protocols are given in the
-interface document (Tupira-OPU interface), and the floorplan, clocking and power plans in the
-specification (Tupira-OPU specification).
+``core_clk`` runs at 850 MHz (1.176 ns) in release 1.1 and at 1.0 GHz (1.0 ns) in release
+2.0, and both are signed off at SS, 0.63 V, 100 C. ``ring_clk`` runs at 100 MHz and is
+asynchronous to it. Ports, registers and protocols are given in the interface document
+(Tupira-OPU interface), and the floorplan, clocking and power plans in the specification
+(Tupira-OPU specification).
 
 Every measured figure in these notes comes from the release run ``r03-release-1.0``, which
 built both levels from a clean clone and ran sign-off and the project's own checks on them,
 except the ECO and scan figures of release 1.1, which come from run ``e01-eco-1.1``. A figure
-that names run ``r03-release-1.0`` is that of release 1.0.
+that names run ``r03-release-1.0`` is that of release 1.0. The layout and sign-off figures of
+release 2.0 will come from release run ``r05-release-2.0``, and none is given here yet.
 
 Release 1.1
 -----------
@@ -39,16 +41,253 @@ No cell of the start database was moved. A metal-only ECO was not possible, beca
 no spare cells. Only the partition's GDS and views change, and the merged GDS of the cluster
 is rebuilt with them.
 
-The hand-off views of 1.1 come from the ECO layouts: ``make handoff`` builds 1.0, applies
-the ECO and gathers the ECO folders' views, as described below. ``make handoff-1.0`` gathers
-the 1.0 layouts' views into ``build/handoff-1.0/``.
+The hand-off views of 1.1 come from the ECO layouts. ``make handoff`` builds 1.0, applies
+the ECO and gathers the ECO folders' views into ``build/handoff/1.1/``, as described below.
+``make handoff-1.0`` gathers the 1.0 layouts' views into ``build/handoff-1.0/``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.0 GHz speed grade of release 1.1 (Tupira-OPU specification, section
+Release 2.0 speed grade). Its function, ports, pins, outline, bump map and scan ports are
+those of release 1.1, and at the cluster ports it is cycle-identical to 1.1 (Tupira-OPU
+interface, section Speed grades), so a controller needs no knowledge of the grade. It is a
+new base, built at both levels from synthesis, with spare cells at both levels. Release 1.1
+at 850 MHz stays a product. For an integrator the grades differ as described below.
+
+Timing views
+~~~~~~~~~~~~
+
+Each grade has its own views, written from its own layouts: the cluster's and the
+partition's Liberty at SS, TT and FF, and their netlists, SPEF and constraints. A die must be
+timed with the views and constraints of the grade that it carries. The 2.0 constraints keep
+the budgets outside the cluster (470 ps, 650 ps and 4.0 ns), and every bound of one core
+period becomes 1.0 ns, among them the 1.176 ns inside on the reset ports and on the scan
+ports in ``func`` (see Port budgets). Sign-off's bound on the port registers' offset from
+the mean is 5% of the period, so 50 ps in 2.0.
+
+Power
+~~~~~
+
+Dynamic power rises with the clock, and the SLVT cells add leakage. The status queue's clock
+now runs in every cycle in which a record waits, which adds a little more. The power figures
+of 2.0 will come from the sign-off power of release run ``r05-release-2.0``. The figures
+under Power and IR drop are those of release 1.0 at 850 MHz. The partition's grid has two
+more M5 pairs in 2.0 (Tupira-OPU specification, section Power grid), and the IR shares are
+those of 1.x.
+
+Time-outs
+~~~~~~~~~
+
+Time-outs and waits counted in ``core_clk`` cycles are shorter in time at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk`` cycles
+     - 850 MHz
+     - 1.0 GHz
+   * - Broadcast time-out (``ERR_BROADCAST``)
+     - 4,096
+     - 4.82 us
+     - 4.10 us
+   * - Minimum reset low time in ``core_clk`` cycles
+     - 32
+     - 37.6 ns
+     - 32 ns
+   * - Commit detection held off after both resets are released
+     - 4
+     - 4.71 ns
+     - 4.0 ns
+
+The minimum reset low time stays 80 ns (8 ``ring_clk`` cycles) at both grades, so the
+start-up sequence under Resets holds for both. Figures in ``ring_clk`` cycles do not change.
+The interface document gives every other figure in ``core_clk`` cycles at both grades.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level of 2.0 carries groups of spare cells for later fixes in metal (Tupira-OPU
+specification, section Floorplan, Vt and spare cells), 297 cells in the partition and 242
+in the top. The spare flops take a leaf of their neighbourhood's clock tree and are outside
+every scan chain, with D, SI and SE held low. The hand-off lists the spare cells in
+``spare_cells.csv`` in each level's folder of ``build/handoff/2.0/``. The list is written by
+``scripts/spare_list.py`` from the level's final DEF, and the script fails if it finds
+another count than 297 or 242.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``
+     - Instance name, ``spare_gNN_KIND``
+   * - ``kind``
+     - ``inverter``, ``NAND2``, ``NOR2``, ``AOI22``, ``OAI22``, ``buffer``, ``scan flop`` or
+       ``tie low``
+   * - ``master``
+     - Library cell
+   * - ``x_um``, ``y_um``
+     - Placed location from the DEF, in um in the level's own coordinates
+   * - ``orientation``
+     - Orientation from the DEF
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` gathers both grades, each in its own folder: ``build/handoff/1.1/`` from the
+1.1 ECO layouts and ``build/handoff/2.0/`` from the 2.0 layouts (see Hand-off views).
+``make handoff-1.0`` still gathers release 1.0 into ``build/handoff-1.0/``.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make speed`` builds 2.0 at both levels. It applies ``speed/rtl.patch`` after the 1.1
+patches to a copy of the sources in ``build/speed/src``, and runs the 1.x stages with the
+2.0 constraints and these stage hooks, all of them new files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Hook
+     - Action
+   * - Partition, floorplan
+     - ``flow/partition/power_columns.tcl``
+     - Builds the 1.x grid again with the M5 pairs at the SRAM columns' inner edges
+   * - Partition, scan stitch
+     - ``flow/partition/spares.tcl``
+     - Places the spare groups right after the stitch
+   * - Top, floorplan
+     - ``flow/cluster/regions_spine.tcl``
+     - Holds every named register outside the bus slices in the spine
+   * - Top, placement
+     - ``flow/cluster/spares.tcl``
+     - Places the spare groups, then legalizes
+   * - Top, clock tree
+     - ``flow/cluster/port_branches.tcl``
+     - Makes the fill branches faster, and gives late write-back slices and every slice's
+       valid and taken flops branches from the strip feed
+   * - Top, clock tree
+     - ``flow/cluster/scan_tails.tcl``
+     - Takes the buffers off the tails of the top's scan chains before the reorder
+   * - Top, detailed route
+     - ``flow/cluster/eco_scan_ff.tcl``, ``eco_scan_ss.tcl``, ``eco_hold.tcl``
+     - Times the routed top one corner a session and puts a delay cell before each register
+       whose hold at FF is under the target, then routes the changed nets
+
+The region assignment of 1.x lets a cell join a strip when its small nets touch that strip
+alone, and counts the spine's named registers among such cells. In the 2.0 netlist two NOR
+gates join ``u_wb_slice0.valid_q`` to the status queue's ``entry_valid[0]``, and 4,740 cells
+of the status, command and step logic followed them into strip 0, which overflowed to 131%.
+The spine hook keeps them out of the strip.
+
+The top's scan outputs stand on the west edge. At 1.0 GHz placement repair strung 11
+buffers on the tail of chain 70, deeper than the 8 that the link search after the clock
+tree looks, so the clock-tree hook takes the tail buffers out before the reorder.
+
+The clock tree of 1.x balances the fill slices' port registers to 55 ps ahead of the strip
+flops by delaying early taps only. In 2.0 they came late instead, 17 to 53 ps at SS, since
+the builder put a buffer of fanout one below each fill slice's clock gate, and the
+write-back registers of strips 4 and 5 came up to 71 ps after the mean of the port
+registers, over the clocks check's bound of 5% of the period (50 ps). The port branch hook
+takes those buffers out, makes the fill branch buffers BUFx16f, and hangs the clock gate of
+each write-back slice that is more than 30 ps late, and the valid and taken flops of every
+slice, on branches of their own from the strip feed. Moving every write-back slice would
+pull the mean early, and the partitions' ``fill_ready`` outputs, which count from it, then
+missed setup by 26 ps.
+
+The flow times both corners in one session and reads hold at the fill inputs about 20 ps
+better than sign-off does at FF. The last misses are therefore closed by a scripted ECO on
+the routed top, which times it as sign-off does, one corner a session on extracted wires,
+and puts an HB1 to HB3 delay cell before the D pin of each register whose hold is under
+the target, as long as its setup at SS keeps 4 ps. Every other cell stays locked, and the
+changed nets are routed again. The cells and counts are in the release run's record.
+
+The 1.x stages keep their inputs and stamps, so ``make cluster eco`` reruns no 1.x stage.
+
+``make signoff-1ghz`` signs off both levels with the configurations ``opu_partition-1ghz``
+(``signoff/opu_partition_1ghz.toml``) and ``opu_cluster-1ghz``
+(``signoff/opu_cluster_1ghz.toml``), and then runs ``make speed-own-checks``, the project's
+own checks on the 2.0 RTL and layouts. The goals are a period of at most 1.0 ns and a setup
+and a hold slack of at least 0. We aim at +10 ps of hold at the partition and at 1.1's
++5.8 ps at the top, since the fill inputs of the top keep only about 14 ps of setup at
+1.0 ns. Sign-off runs the locked 1.1 bench unchanged on the 2.0 sources at 1.0 ns.
+``make signoff`` signs off 1.1 and then 2.0, one after the other.
+
+Two runs stand beside sign-off as evidence. ``make ir-grid-1ghz`` checks the partition's
+grid on its placement at the planned power of 2.0, and ``make bench-offgrid`` runs the
+bench at 0.9935 ns, where the two clocks drift in phase as they do at 1.176 ns.
+
+Partition budgets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets of 2.0 are derived from the flat arrivals at the partition
+pins of the 1.1 top under the 2.0 constraints, at SS (``scripts/partition_budgets.tcl``). An
+input's arrival is the latest at any copy's first load after the mean ``core_clk`` arrival
+at the partitions' registers, 402.8 ps. For ``fill_ready`` the figure is the time before the
+next mean edge by which the pin must settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Flat arrival or requirement
+     - 1.x budget
+     - 2.0 budget
+   * - ``fill_peek_valid``, ``fill_peek_row``
+     - 571.2 ps
+     - 680 ps
+     - 600 ps
+   * - ``wb_ready``
+     - 671.8 ps
+     - 680 ps
+     - 680 ps
+   * - Fill slice inputs (``fill_valid``, ``fill_data``, ``fill_row``, ``fill_operand``,
+       ``fill_beat``)
+     - 62.7 ps
+     - 350 ps
+     - 350 ps
+   * - ``wb_taken``
+     - 227.3 ps
+     - 350 ps
+     - 350 ps
+   * - ``step_arm``
+     - 71.1 ps
+     - 350 ps
+     - 350 ps
+   * - ``fill_ready`` (output)
+     - must settle 589.4 ps before the next mean edge
+     - 650 ps
+     - 650 ps
+   * - Other core outputs and scan
+     -
+     - 350 ps
+     - 350 ps
+   * - Ring ports
+     -
+     - 3,000 ps
+     - 3,000 ps
+
+The ``fill_peek`` path, from the port to the row compare and ``fill_ready_q``, missed by
+41 ps with the 680 ps budget at 1.0 ns and closes with 600 ps. ``wb_ready`` keeps its
+680 ps, just above the flat arrival, because the write-back slice keeps its single entry
+and the path is closed by layout and sizing (Tupira-OPU specification, section RTL for
+speed). Each budget holds only while the 2.0 top reaches the partition pins no later than
+the 1.1 top did. The flat timing of ``make speed-own-checks`` times these paths through
+both levels at SS and FF.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels from their final layouts (release 1.1:
-the ECO partition and the 1.0 top) into ``build/handoff/``, one folder a level, with the timing table of the cluster's views
-(``view_timing.rst``) and a manifest of SHA-256 hashes.
+``make handoff`` gathers the views of both grades, each from its own final layouts, into a
+folder of its own: ``build/handoff/1.1/`` from the ECO partition and the 1.0 top, and
+``build/handoff/2.0/`` from the 2.0 layouts. Each holds one folder a level, the timing table
+of the cluster's views (``view_timing.rst``) and a manifest of SHA-256 hashes. The level
+folders of 2.0 also hold the list of spare cells (``spare_cells.csv``), and their
+constraints are the 2.0 files (``opu_cluster_1ghz.sdc``, ``opu_cluster_1ghz_shift.sdc`` and
+``opu_partition_1ghz.sdc``).
 
 .. list-table::
    :header-rows: 1

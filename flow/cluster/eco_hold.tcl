@@ -6,13 +6,15 @@ save_stage 6_0_routed
 # HOLD
 # The last hold misses at FF, most of them behind the fill inputs, get a delay cell ahead of
 # their register's D pin on the routed database. The cells' delays at a D pin's load, from
-# the libraries: HB1 13 ps at FF and 28 ps at SS, HB2 20 and 43 ps, HB3 28 and 58 ps. A
-# register takes the smallest cell that brings its hold to the target while its setup keeps
-# the floor; one whose setup cannot pay for it is left and listed. These one-corner sessions
-# read hold about 1 ps better than sign-off.
-set hold_target 7.0
+# the libraries and the first ECO: HB1 11 ps at FF and 28 ps at SS, HB2 18 and 43 ps, HB3
+# 25 and 58 ps, HB4 32 and 78 ps. A register takes the smallest cell that brings its hold to
+# the target while its setup keeps the floor; one whose setup cannot pay for it is left and
+# listed. These one-corner sessions read the fill inputs' hold up to 6 ps better than
+# sign-off, whose reference register differs, hence the target of 10 ps.
+set hold_target 10.0
 set setup_floor 4.0
-set cells {HB1xp67_ASAP7_75t_L 13.0 28.0 HB2xp67_ASAP7_75t_L 20.0 43.0 HB3xp67_ASAP7_75t_L 28.0 58.0}
+set cells {HB1xp67_ASAP7_75t_L 11.0 28.0 HB2xp67_ASAP7_75t_L 18.0 43.0 HB3xp67_ASAP7_75t_L 25.0 58.0 \
+    HB4xp67_ASAP7_75t_L 32.0 78.0}
 
 proc read_slacks {file} {
     set slacks [dict create]

@@ -13,8 +13,8 @@ set slow [sta::find_scene slow]
 # the mean of the bus slice registers gets a branch of its own from the strip's feed for its
 # clock gate, as the fill slices have. Moving every write-back slice so would pull the mean
 # early, and the partitions' fill_ready outputs, which count from it, then missed setup by
-# 26 ps. The valid and taken flops of every slice, which drive wb_valid and come last on the
-# strip trees, take that branch in any case.
+# 26 ps. The valid and taken flops of every slice, which drive wb_valid and came last on the
+# strip trees, get a branch of their own, delayed to the mean.
 proc group_arrivals {} {
     set groups {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -82,6 +82,21 @@ dict for {group arrivals} $groups {
 }
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+proc wb_branch {name pins feed location} {
+    set branch [odb::dbInst_create $::block $::branch_master $name]
+    set branch_net [odb::dbNet_create $::block ${name}_net]
+    $branch_net setSigType CLOCK
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $branch_net
+    }
+    [$branch findITerm Y] connect $branch_net
+    [$branch findITerm A] connect $feed
+    $branch setLocation {*}$location
+    $branch setPlacementStatus PLACED
+    return $branch
+}
+set valid_pins {}
 for {set strip 0} {$strip < 8} {incr strip} {
     set arrivals [dict get $groups wb$strip]
     set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
@@ -93,23 +108,43 @@ for {set strip 0} {$strip < 8} {incr strip} {
             lappend pins [$inst findITerm CLK]
         }
     }
+    set valid_branch($strip) [wb_branch clk_wb_valid$strip $pins $feed [[[lindex $pins 0] getInst] getLocation]]
+    dict set valid_pins $strip $pins
     if {$late > 30.0} {
-        lappend pins [$gate findITerm CLK]
+        wb_branch clk_wb_port$strip [list [$gate findITerm CLK]] $feed [$gate getLocation]
     }
-    set branch [odb::dbInst_create $block $branch_master clk_wb_port$strip]
-    set branch_net [odb::dbNet_create $block clk_wb_port${strip}_net]
-    $branch_net setSigType CLOCK
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $branch_net
+    puts [format "wb%d: registers %.1f ps after the mean of %.1f ps, clock gate %s" $strip $late $mean \
+        [expr {$late > 30.0 ? "on a branch" : "on the strip tree"}]]
+}
+join_regions
+detailed_placement
+
+# The valid and taken flops sit alone on their branch, far ahead of the mean: delay buffers
+# go before the branch, one at a time, until they are within 10 ps of it.
+set delay_cell BUFx2_ASAP7_75t_L
+for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    for {set strip 0} {$strip < 8} {incr strip} {
+        set pin [lindex [dict get $valid_pins $strip] 0]
+        set arrival [pin_clock_arrival [get_pins [[$pin getInst] getName]/CLK] $slow]
+        if {$arrival eq "" || $mean - $arrival < 10.0} continue
+        set branch $valid_branch($strip)
+        lassign [$branch getLocation] x y
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$branch getName]/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clk_delay_wb_valid$strip -net_name clk_delay_wb_valid$strip
+        incr added
     }
-    [$branch findITerm Y] connect $branch_net
-    [$branch findITerm A] connect $feed
-    $branch setLocation {*}[$gate getLocation]
-    $branch setPlacementStatus PLACED
-    $branch setDoNotTouch 1
-    puts [format "clk_wb_port%d drives %d clock pins; the slice's registers were %.1f ps after the mean of %.1f ps" \
-        $strip [llength $pins] $late $mean]
+    if {!$added} break
+    join_regions
+    detailed_placement
+}
+set_dont_touch [get_cells {clk_wb_* clk_delay_wb_valid*}]
+for {set strip 0} {$strip < 8} {incr strip} {
+    set pin [lindex [dict get $valid_pins $strip] 0]
+    puts [format "wb%d valid and taken flops at %.1f ps" $strip \
+        [pin_clock_arrival [get_pins [[$pin getInst] getName]/CLK] $slow]]
 }
 join_regions
 detailed_placement
