@@ -269,3 +269,91 @@ of the RTL each fail the run: threshold 192, threshold 190, guard removed, guard
 squarer only, flag not cleared at ``step_arm``, and flag never set. A flag set without a
 valid element cannot be told apart, because the staging RAM feeds zeros into the lane
 between elements.
+
+Release 2.0 change
+------------------
+
+The plan of the 1.0 GHz speed grade was reviewed before it was built, with the released 1.1
+design and its figures worked through the shorter period. The review gave five findings and
+a minor point. The layout and sign-off figures of the runs named below will come from
+release run ``r05-release-2.0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-01
+     - The top's worst 1.1 path, ``cmd_data[62]`` to ``u_cmd_sequencer.cmd_ready`` at
+       +67.5 ps with 1,176 ps, falls to about -108 ps at 1,000 ps, since the 650 ps outside
+       stay. ``sts_ready`` into the record queue fails alike.
+     - Serious
+     - Cycle-neutral RTL (``speed/rtl.patch``). The next credit and ``cmd_ready`` are
+       computed from registered state for each case, and the accepted command's class and
+       ``rec_pop`` only select at the flops. The queue's next state is built for both values
+       of ``sts_ready``, which alone selects, and the queue's clock gate no longer sees
+       ``sts_ready``.
+     - Setup of the 2.0 top at SS in its sign-off run (``opu_cluster-1ghz``). The locked 1.1
+       bench on the 2.0 RTL at 1.176 ns and 1.0 ns, with port traces identical to 1.1 in
+       every core cycle, and the equivalence of the 2.0 top netlist with the 1.1 top RTL.
+   * - SG-02
+     - Flat at 1,176 ps, ``wb_ready`` through the write-back slice has +109.2 ps and the
+       worst fill input into the row compare +177.2 ps, about -67 ps and +1 ps at
+       1,000 ps. The partition's own input budgets fail both.
+     - Serious
+     - The second entry in each write-back slice was not made. It moves the packer's beats
+       and group credit against 1.1 when the port stalls (``test=row_order``, partition 0,
+       from cycle 1204), and the equivalence check against 1.1 fails at
+       ``u_part0.wb_ready``, while the bench still passed. A cycle-neutral form needs a
+       change in when the packer returns group credit. Both paths are closed by layout and
+       sizing instead, with the partition's budgets taken from the flat arrivals:
+       ``wb_ready`` 680 ps (671.8 ps flat) and ``fill_peek`` 600 ps (571.2 ps flat, where
+       680 ps left the path 41 ps short).
+     - Flat timing at SS and FF in both modes (``make speed-own-checks``, levels). The
+       partition's port budgets in its sign-off run (``opu_partition-1ghz``).
+   * - SG-03
+     - The 1.1 worst IR points (VDD 0.661% at 19.2, 76.4 um, and VSS at
+       ``u_staging.element_q[175]``) lie east of the west SRAM column, where the rails
+       between the halo at 18.3 um and the first centre strap at 28.1 um are fed from one
+       side. At 1.0 GHz that is about 0.78% of the 0.8% share before SLVT leakage.
+     - Moderate
+     - A core M5 pair at the inner edge of each SRAM column, added by the floorplan hook
+       ``flow/partition/power_columns.tcl``. At the planned 36 mW the grid on the placement
+       gives 0.77% on VDD and 0.90% on VSS, against 0.84% and 0.95% for the 1.1 grid.
+     - The partition's sign-off ``ir`` check and the flat IR at 1.25 times the 2.0 power.
+       The grid check on the placement (``make ir-grid-1ghz``).
+   * - SG-04
+     - ``make signoff`` must rebuild every level, ECOs included, and the plan signed off
+       only the newest grade. A shared constraint file edited for 2.0 would change every
+       1.x stamp and rebuild 1.x unchecked.
+     - Moderate
+     - ``make signoff`` rebuilds 1.0, the 1.1 ECO and 2.0, and signs off 1.1 and then 2.0,
+       one after the other. The constraints, hooks and sign-off configurations of 2.0 are
+       new files, and the hooks are empty by default, so the 1.x files stay byte-identical
+       and ``make cluster eco`` reruns no 1.x stage.
+     - The clean-checkout ``make signoff``, with the 1.1 record check passing unchanged.
+   * - SG-05
+     - The plan aimed at +10 ps of hold at the top. The fill inputs' setup, over 190 ps at
+       1,176 ps, drops to about 14 ps at 1,000 ps, less than one more delay cell costs at
+       SS, and the fill registers' clock lead is capped by the clocks check.
+     - Moderate
+     - Hold of at least 0 as the goal at both levels. The aims are +10 ps at the partition
+       and 1.1's +5.8 ps at the top.
+     - Hold of the 2.0 top at FF in its sign-off run (``opu_cluster-1ghz``) and its port
+       report.
+   * - Minor
+     - At 1,000 ps the ring clock is exactly ten core periods, so the bench's two clocks
+       keep one phase relation instead of drifting as they do at 1,176 ps.
+     - Minor
+     - Sign-off runs the locked bench at 1.0 ns. The same 12 runs at 0.9935 ns, off that
+       grid, let the phases drift, as evidence beside sign-off.
+     - ``make bench-offgrid``: 12 of 12 runs passed, ``lane_row_cycles`` 1,024. Not a
+       sign-off run.
+
+The review's other minor point, that time-outs counted in core cycles shorten at 1.0 GHz, is
+answered in the documents. The interface document and the integration notes give each such
+figure at both grades.

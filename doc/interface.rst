@@ -1,10 +1,10 @@
 Tupira-OPU interface
 ====================
 
-This document states what is seen at the ports and registers of ``opu_cluster`` and of
-its hardened partition ``opu_partition`` in release 1.1. It is the reference for the
-testbench and for integration. The architecture and the derivation of sizes and budgets are
-in the specification.
+This document states what is seen at the ports and registers of ``opu_cluster`` and of its
+hardened partition ``opu_partition`` in release 1.1 and in release 2.0, its 1.0 GHz speed
+grade. It is the reference for the testbench and for integration. The architecture and the
+derivation of sizes and budgets are in the specification.
 
 Clocks, resets and modes
 ------------------------
@@ -15,7 +15,8 @@ Clocks, resets and modes
    * - Signal
      - Function
    * - ``core_clk``
-     - 850 MHz (1.176 ns). Every port except the ring ports is timed on it.
+     - 850 MHz (1.176 ns) in release 1.1, 1.0 GHz (1.0 ns) in release 2.0. Every port
+       except the ring ports is timed on it.
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``core_clk``.
    * - ``core_rst_n``
@@ -28,10 +29,11 @@ Clocks, resets and modes
        clocks run at 100 MHz.
 
 Each reset must be held low for at least 8 ``ring_clk`` cycles (80 ns) and at least 32
-``core_clk`` cycles, whichever is longer. This covers the two-stage reset synchronizer,
-the two pipeline stages from the spine to each partition, and the two-flop
-synchronizers that carry each domain's reset level into the other domain. The two
-resets may be asserted and released in any order and at any time.
+``core_clk`` cycles (37.6 ns at 850 MHz, 32 ns at 1.0 GHz), whichever is longer, so 80 ns
+holds at both grades. This covers the two-stage reset synchronizer, the two pipeline stages
+from the spine to each partition, and the two-flop synchronizers that carry each domain's
+reset level into the other domain. The two resets may be asserted and released in any order
+and at any time.
 
 No port accepts or presents a transfer while the logic behind it is in reset.
 ``fill{p}_ready``, ``wb{p}_valid``, ``cmd_ready`` and ``sts_valid`` are low whenever
@@ -59,6 +61,19 @@ Reset of one domain alone
 
 The lane's random-bit generator is reset by ``core_rst_n`` to the seed value 0 (see
 Stochastic rounding).
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 2.0 runs the function of release 1.1 with ``core_clk`` at 1.0 GHz. At the cluster
+ports it is cycle-identical to 1.1. Every transfer is accepted in the same ``core_clk``
+cycle, and every latency and the timing of every completion record are the same number of
+cycles, so a controller needs no knowledge of the grade.
+
+A figure counted in ``core_clk`` cycles is shorter in time at 1.0 GHz. Where this document
+gives a time-out, a wait or a latency in ``core_clk`` cycles, it gives the time at both
+grades. Figures in ``ring_clk`` cycles and the budgets outside the cluster are the same at
+both grades.
 
 Cluster ports
 -------------
@@ -345,14 +360,14 @@ set's row.
 
 The lane latency, from the SRAM read of an element to the cycle in which the last
 result beat of its group is valid at the partition's ``wb_valid``, is at most 36
-``core_clk`` cycles while ``wb_ready`` stays high.
+``core_clk`` cycles (42.4 ns at 850 MHz, 36 ns at 1.0 GHz) while ``wb_ready`` stays high.
 
 Throughput
 ~~~~~~~~~~
 
 The lane retires one element a cycle. Once a row set is staged and the write-back port
-is not stalled, a partition writes back a row set every 1,024 cycles with no bubble
-between row sets.
+is not stalled, a partition writes back a row set every 1,024 cycles (1.20 us at 850 MHz,
+1.02 us at 1.0 GHz) with no bubble between row sets.
 
 Step protocol
 -------------
@@ -478,8 +493,8 @@ Completion records
      - Start with a beta outside (0, 1) rejected (step record kind)
    * - 3
      - ``ERR_BROADCAST``
-     - The broadcast did not return within 4,096 ``core_clk`` cycles, or was lost to a
-       ring reset. No partition was armed.
+     - The broadcast did not return within 4,096 ``core_clk`` cycles (4.82 us at 850 MHz,
+       4.10 us at 1.0 GHz), or was lost to a ring reset. No partition was armed.
    * - 4
      - ``ERR_FILL``
      - At least one row set was aborted by a framing error. The others were written back.
@@ -492,8 +507,9 @@ Completion records
 
 Where several step errors apply, the lowest nonzero code is reported, and the fill error
 bits are always given. A rejected start and a lost broadcast give fill error bits of 0. A
-record is posted when it enters the status queue, and a held start command may be
-accepted up to 2 cycles before its record is valid on ``sts_valid``. A step record is posted even when a count is 0. Records queue in
+record is posted when it enters the status queue, and a held start command may be accepted
+up to 2 ``core_clk`` cycles (2.35 ns at 850 MHz, 2.0 ns at 1.0 GHz) before its record is
+valid on ``sts_valid``. A step record is posted even when a count is 0. Records queue in
 the status unit, which holds up to 4 of them, and ``cmd_ready`` is low while the queue is
 full.
 
@@ -558,7 +574,8 @@ leave the cluster.
 A broadcast takes one slot for each of lr_t, eps_t, c1, c2 and d, one for the seed if a
 seed was set since the last broadcast, eight for the row-set counts, and one for the
 commit, which is sent last. If outside words for the cluster fill every slot for 4,096
-``core_clk`` cycles, the broadcast times out (``ERR_BROADCAST``). An outside write to a
+``core_clk`` cycles (4.82 us at 850 MHz, 4.10 us at 1.0 GHz), the broadcast times out
+(``ERR_BROADCAST``). An outside write to a
 parameter register meets the head's writes in slot order, and the later slot wins.
 
 Partition registers
@@ -642,11 +659,12 @@ count of the committed set, which clears the committed mark. A ``step_arm`` that
 committed set sets ``param_error`` and ``step_done`` at once and arms nothing. A count of
 0 gives ``step_done`` at once.
 
-While either domain's reset is active, and for 4 ``core_clk`` cycles after the
-synchronized level of both resets is released, the core side loads its last-seen flag
-from the synchronized flag and detects no change. The ring side ignores a commit write
-while the core domain is in reset and for 4 ``ring_clk`` cycles after, and does not count
-it. So no reset, of either domain or both, in any order, produces a commit.
+While either domain's reset is active, and for 4 ``core_clk`` cycles (4.71 ns at 850 MHz,
+4.0 ns at 1.0 GHz) after the synchronized level of both resets is released, the core side
+loads its last-seen flag from the synchronized flag and detects no change. The ring side
+ignores a commit write while the core domain is in reset and for 4 ``ring_clk`` cycles
+after, and does not count it. So no reset, of either domain or both, in any order, produces
+a commit.
 
 Lane arithmetic
 ---------------

@@ -9,12 +9,14 @@ stages them in SRAM, runs them through its update lane and streams the new weigh
 moments back. The top decodes commands from the die's PIM controller, derives the
 bias-corrected learning rate, carries the parameter set to the partitions over the
 register ring and reports completion. This document describes release 1.1, which adds a
-guard against overflowed gradients to the lane and a flag for it to the partition's status.
+guard against overflowed gradients to the lane and a flag for it to the partition's status,
+and release 2.0, a second speed grade of the same function (section Release 2.0 speed
+grade).
 
-The design is built in ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. What is seen at
-the ports and registers, including the exact arithmetic, is in the interface document.
-This document gives the architecture, the floorplan, the clocking and power plans, and
-the derivation of the main sizes and margins.
+Release 1.1 is built in ASAP7 at 850 MHz (1.176 ns) and release 2.0 at 1.0 GHz (1.0 ns),
+both at SS, 0.63 V, 100 C. What is seen at the ports and registers, including the exact
+arithmetic, is in the interface document. This document gives the architecture, the
+floorplan, the clocking and power plans, and the derivation of the main sizes and margins.
 
 Levels, clocks and modes
 ------------------------
@@ -29,7 +31,7 @@ Levels, clocks and modes
    * - Partition
      - ``opu_partition``, about 26,000 instances and eight SRAMs, ``LANES`` = 1
    * - ``core_clk``
-     - 850 MHz, setup uncertainty 35 ps, hold 8 ps
+     - 850 MHz (release 1.1) or 1.0 GHz (release 2.0), setup uncertainty 35 ps, hold 8 ps
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``core_clk``
    * - Modes
@@ -450,3 +452,294 @@ through the overflow of g^2. STATUS bit 5 read 0.
 Ports, pins, pipeline depth, lane latency, throughput, the completion records and the whole
 top are unchanged. Release 1.1 is built as an ECO on the routed 1.0 partition, as described
 in the integration notes (Tupira-OPU integration notes, section Release 1.1).
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is a second speed grade of release 1.1. It has the 1.1 function, gradient guard
+and ``grad_zeroed`` included, with ``core_clk`` at 1.0 GHz (1,000 ps) at SS, 0.63 V, 100 C.
+It is a new base, built at both levels from synthesis, and it places spare cells so that a
+later fix can be made in metal alone. Release 1.1 at 850 MHz stays a product. At the cluster
+ports 2.0 is cycle-identical to 1.1, with the same accept cycles, latencies and record
+timing (Tupira-OPU interface, section Speed grades).
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - ``core_clk``, ``func``, at SS 0.63 V 100 C
+     - 1,176 ps
+     - 1,000 ps
+   * - Uncertainty, setup and hold
+     - 35 ps, 8 ps
+     - 35 ps, 8 ps
+   * - OCV
+     - 5%
+     - 5%
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - Fill and write-back ports, external delay
+     - 470 ps
+     - 470 ps
+   * - Command and status ports, external delay
+     - 650 ps
+     - 650 ps
+   * - Ring ports
+     - 4.0 ns
+     - 4.0 ns
+   * - Clock insertion, cluster port to any flop
+     - 600 ps at most
+     - 600 ps at most
+   * - Skew over all ``core_clk`` flops
+     - 100 ps at most
+     - 100 ps at most
+
+The external delays stay in picoseconds, so the whole 176 ps comes out of the share inside
+the cluster. It falls from 706 ps to 530 ps on the fill and write-back ports and from
+526 ps to 350 ps on the command and status ports. The crossing bounds of one core period
+become 1,000 ps, and so do the other one-period bounds (the reset ports, the scan ports in
+``func`` and ``part_id``).
+
+The constraints of 2.0 are files of their own (``constraints/opu_partition_1ghz.sdc``,
+``opu_cluster_1ghz.sdc`` and ``opu_cluster_1ghz_shift.sdc``). The 1.x files are unchanged,
+so every 1.x stage keeps its stamp.
+
+RTL for speed
+~~~~~~~~~~~~~
+
+Four interface paths of 1.1 lose the full 176 ps, since their outside delay is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.1 slack at 1,176 ps
+     - At 1,000 ps
+     - Treatment
+   * - ``cmd_data`` opcode to ``cmd_ready`` and the credit
+     - +67.5 ps (top sign-off)
+     - about -108 ps
+     - RTL
+   * - ``sts_ready`` into the record queue
+     - +66.6 ps (flat)
+     - about -109 ps
+     - RTL
+   * - ``wb_ready`` through the write-back slice to the packer
+     - +109.2 ps (flat)
+     - about -67 ps
+     - Layout and sizing, partition budget from the flat arrival
+   * - ``fill_peek_row`` to the row compare and ``fill_ready_q``
+     - +177.2 ps (flat)
+     - about +1 ps
+     - Layout and sizing, partition budget from the flat arrival
+
+The speed patch (``speed/rtl.patch``) is applied after the 1.1 patches to a copy of the
+sources in ``build/speed/src``. It changes two units of the top:
+
+* In ``cmd_sequencer`` the next credit and ``cmd_ready`` are computed from registered state
+  as candidates (credit plus one, credit minus one, and their tests for zero). The class of
+  the accepted command (a start, or a command that takes a record slot) and ``rec_pop``
+  only select among them at the flops.
+* In ``status_unit`` every next value of ``entry_valid``, ``entry_data`` and ``count`` is
+  built twice from registered state, once for ``sts_ready`` low and once for it high, and
+  ``sts_ready`` alone selects. The queue's clock gate now opens while entry 0 holds a
+  record, so ``sts_ready`` no longer reaches the gate. The queue clock therefore runs in
+  every cycle in which a record waits, at a small cost in power.
+
+A second entry in each write-back slice, which would give the packer its ready from a
+register, is not made. With that entry the packer sends its next beat a cycle early or late
+against 1.1 when the port stalls, its group credit returns early, and the read sequencer
+then issues its reads in other cycles. In ``test=row_order`` the traces part in partition 0
+at cycle 1204, the credit is 4 instead of 2 at cycle 1206, the write-back beats differ
+(cycle 1506 against 1523), and the equivalence check against 1.1 fails first at
+``u_part0.wb_ready``. The bench still passed, so it would not have caught the change. A
+cycle-neutral form needs a change inside the partition, in when the packer returns its
+group credit. The path is closed by layout and sizing instead, with the partition's
+``wb_ready`` budget taken from the flat arrival.
+
+The locked 1.1 bench (12 runs) passes on the 2.0 sources at 1.176 ns and at 1.0 ns, and the
+port traces of all 12 runs are identical to those of 1.1 in every core cycle at both
+periods. The equivalence check of the 2.0 top netlist against the 1.1 top RTL passes. The
+lane latency stays at 31 cycles (limit 36), and the four-state reset check passes.
+
+Floorplan, Vt and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition outline (100.062 x 200.070 um of core, die 20,672 um2), the cluster outline,
+the channels, the SRAM places, the pins with their edges, layers and order, and the bump map
+are those of 1.x. The abstract of either grade therefore fits the same slot on the die.
+
+The base library is LVT. SLVT cells come only from repair and sizing, at most 32% of each
+level's instances and of the cluster's. RVT is not used.
+
+Each level places groups of spare cells after global placement. The partition places them
+right after the scan stitch, so that the spare flops stay out of the chains. The top places
+them once the design is placed, and then legalizes. A group holds these cells of the LVT
+library:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - Inverter
+     - ``INVx2``
+     - 2
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+   * - Buffer
+     - ``BUFx4``
+     - 1
+   * - Scan flop
+     - ``SDFHx1``
+     - 1
+   * - Tie low
+     - ``TIELOx1``
+     - 1, holding every gate input and the flop's D, SI and SE low
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Share
+     - Anchor classes
+     - Bins
+   * - Partition
+     - 27
+     - 297 (270 spares, 27 ties)
+     - about 1% of about 31,000
+     - lane stages ``g_lane*``, control ``u_control*``, ``u_param_regs*``,
+       ``u_sequencer*``, ``u_tracker*``, ring ``u_ring_node*``, ports ``u_intake*``,
+       ``u_packer*``
+     - 4 x 8
+   * - Top
+     - 22
+     - 242 (220 spares, 22 ties)
+     - about 1% of about 24,000
+     - ports ``u_fill_slice*``, ``u_wb_slice*``, control ``u_cmd_sequencer*``,
+       ``u_step_unit*``, ``u_status_unit*``, ring ``u_ring_head*``
+     - 6 x 6
+
+Half of the groups sit by an anchor flop of the classes where a fix is most likely, and the
+other half are spread over the core in a grid of bins. Gates and ties are dont_touch. The
+flops are left free so that the tree builder can use them. Each spare flop takes the clock
+port of its anchor (``core_clk`` or ``ring_clk``), and the tree builder puts it on a leaf of
+its neighbourhood. The cells are named ``spare_gNN_KIND``, with KIND one of ``inv0``,
+``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``buf``, ``flop`` and
+``tie``, and the QN of each flop is on a net of its own, ``spare_gNN_q``.
+
+The spare flops are outside the scan chains. Their D, SI and SE are held low, so they load
+0 in every mode. A fix that uses one connects D and QN, and can link it into a chain by a
+metal change.
+
+Power grid
+~~~~~~~~~~
+
+At 1.1's 0.661% the partition would reach about 0.78% of its 0.8% share at 1.0 GHz. Its
+worst points (VDD at 19.2, 76.4 um, and VSS at ``u_staging.element_q[175]``) lie in the
+bank-mux logic east of the west SRAM column, where the rails between the column's halo
+(18.3 um) and the first centre M5 strap (28.1 um) are fed from one side.
+
+The 2.0 grid therefore has two more core M5 pairs, VDD and VSS, each 0.12 um wide and
+0.072 um apart, over the full height at the inner edge of each SRAM column. At the west
+column VSS is at x = 18.700 um and VDD at 18.892 um, east of the halo edge at 18.3 um. At
+the east column VSS is at 83.210 um and VDD at 83.402 um, west of the halo edge at
+83.92 um. The floorplan stage's hook ``flow/partition/power_columns.tcl`` takes up the 1.x
+grid and builds it again with the pairs.
+
+The grid is checked on the placement with the planned power of 2.0, fed from the M6 pins.
+The plan is 36 mW a partition: the 30 mW of 1.x at 1.0 GHz with the SLVT leakage at its
+cap, and each SRAM at 2.69 pJ a cycle at 1.0 GHz.
+
+.. list-table:: Partition grid check at 36 mW (``make ir-grid-1ghz``)
+   :header-rows: 1
+
+   * - Grid
+     - VDD, 1.00 x
+     - VSS, 1.00 x
+     - VDD, 1.25 x
+     - VSS, 1.25 x
+   * - 1.1
+     - 0.84%
+     - 0.95%
+     - 1.05%
+     - 1.18%
+   * - 2.0
+     - 0.77%
+     - 0.90%
+     - 0.96%
+     - 1.12%
+
+These are planned-power figures on the floorplan grid, not sign-off figures. The planned
+power is more than twice the workload power of 1.0 (13.97 mW a partition at 850 MHz,
+Tupira-OPU integration notes, section Power and IR drop), so the two grids are compared
+with each other and not with the share. Sign-off takes the workload's power, and the shares
+stay those of 1.x (0.8% a partition and 1.6% for the top at 1.0 times, 3% flat at 1.25
+times).
+
+Partition port budgets at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived again from the flat arrivals at the partition pins of
+the 1.1 top under the 2.0 constraints, at SS. Each arrival is the latest at any copy's first
+load, counted from the mean ``core_clk`` arrival at the partitions' registers (402.8 ps).
+The table of arrivals is in the integration notes (Tupira-OPU integration notes, section
+Partition budgets of release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Reason
+   * - ``fill_peek_valid``, ``fill_peek_row``
+     - 600 ps in
+     - Flat arrival 571.2 ps. About 365 ps are left for the one-cycle row compare. With the
+       680 ps of 1.x the path missed by 41 ps.
+   * - ``wb_ready``
+     - 680 ps in
+     - Flat arrival 671.8 ps, the cluster port through the slice's OR gate
+   * - Fill data and tags, ``wb_taken``, ``step_arm``, both resets
+     - 350 ps in
+     - Launched by a top register near the partition pin. The flat arrivals of the fill
+       data, ``wb_taken`` and ``step_arm`` are at most 227.3 ps.
+   * - ``fill_ready``
+     - 650 ps out
+     - The top and the outside need 589.4 ps before the next mean edge
+   * - Write-back data and tags, ``step_done``, ``busy``, ``fill_error``, ``param_error``
+     - 350 ps out
+     - Captured by a top register near the partition pin
+   * - Scan ports in ``func``
+     - 350 ps
+     - Unchanged from 1.x
+   * - Ring ports
+     - 3.0 ns
+     - On ``ring_clk``
+   * - Every port in ``shift``
+     - 4.0 ns
+     - Scan shift at 100 MHz
+
+The arrivals are those of the 1.1 top. The flat timing of the 2.0 layouts at SS and FF
+times these paths through both levels, whatever the budgets.
