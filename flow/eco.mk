@@ -113,10 +113,10 @@ eco-own-checks: eco
 
 # SIGN-OFF OF THE ECO
 signoff-eco-partition: eco-partition
-	signoff run signoff/opu_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_partition-eco
+	signoff run signoff/opu_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_1.1) --out $(SIGNOFF_OUT)/opu_partition-eco
 
 signoff-eco-cluster: eco-cluster signoff-eco-partition
-	signoff run signoff/opu_cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_cluster-eco
+	signoff run signoff/opu_cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_1.1) --out $(SIGNOFF_OUT)/opu_cluster-eco
 
 signoff-eco: signoff-eco-partition signoff-eco-cluster
 	$(MAKE) --no-print-directory eco-own-checks

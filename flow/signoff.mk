@@ -2,8 +2,12 @@
 .PHONY: signoff signoff-1.0 signoff-partition signoff-cluster own-checks
 
 SIGNOFF_OUT := build/signoff
-# For example --record, or --release for the release bars.
+# For example --record, or --release for the release bars, for every grade or for one: the
+# clean-checkout release run records 2.0 alone, so that 1.1's record check still holds it to
+# the figures of its own release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_1.1 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_2.0 ?= $(SIGNOFF_FLAGS)
 
 # make signoff builds 1.0 as the ECO's start, the 1.1 ECO and release 2.0, and then signs off
 # 1.1 and 2.0 one after the other, each with its own checks, since sign-off runs side by side

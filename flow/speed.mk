@@ -124,10 +124,10 @@ speed-own-checks: speed
 
 # SIGN-OFF OF RELEASE 2.0
 signoff-1ghz-partition: partition-1ghz
-	signoff run signoff/opu_partition_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_partition-1ghz
+	signoff run signoff/opu_partition_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_2.0) --out $(SIGNOFF_OUT)/opu_partition-1ghz
 
 signoff-1ghz-cluster: cluster-1ghz signoff-1ghz-partition
-	signoff run signoff/opu_cluster_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/opu_cluster-1ghz
+	signoff run signoff/opu_cluster_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_2.0) --out $(SIGNOFF_OUT)/opu_cluster-1ghz
 
 signoff-1ghz: signoff-1ghz-partition signoff-1ghz-cluster
 	$(MAKE) --no-print-directory speed-own-checks
