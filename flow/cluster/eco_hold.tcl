@@ -5,7 +5,7 @@ save_stage 6_0_routed
 
 # HOLD
 # The last hold misses at FF, most of them behind the fill inputs, get a delay cell ahead of
-# their register's D pin on the routed database. The cells' delays at a D pin's load, from
+# their register's D pin, or of an output port's buffer, on the routed database. The cells' delays at a D pin's load, from
 # the libraries and the first ECO: HB1 11 ps at FF and 28 ps at SS, HB2 18 and 43 ps, HB3
 # 25 and 58 ps, HB4 32 and 78 ps. A register takes the smallest cell that brings its hold to
 # the target while its setup keeps the floor; one whose setup cannot pay for it is left and
@@ -38,10 +38,6 @@ dict for {pin slack} $hold {
     }
     set room [dict get $setup $pin]
     set choice ""
-    if {[string first / $pin] < 0} {
-        lappend left [list $pin $slack $room]
-        continue
-    }
     foreach {cell fast slow} $cells {
         if {$slack + $fast >= $hold_target && $room - $slow >= $setup_floor} {
             set choice $cell
@@ -55,6 +51,22 @@ dict for {pin slack} $hold {
     }
 }
 
+# SETUP
+# The LVT cells that the SS scan found on paths within 5 ps of a setup miss become their SLVT
+# twins, which have the same footprint, so that no cell moves and no wire changes.
+set swapped 0
+set handle [open $reports/eco_setup_SS.tsv]
+while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name master
+    set inst [$block findInst $name]
+    set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+    if {$inst eq "NULL" || $twin eq "NULL" || [$inst isDoNotTouch]} continue
+    $inst swapMaster $twin
+    incr swapped
+}
+close $handle
+puts "ECO setup: $swapped cells made SLVT"
+
 # EDITS
 # Opened ahead of the edits, so that the global router sees which nets they change. The most
 # negative registers come first.
@@ -64,13 +76,27 @@ set edits {}
 set index 0
 foreach entry $plan {
     lassign $entry pin cell slack room
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
-    set flop [$block findInst $inst_name]
-    if {$flop eq "NULL"} {
-        error "no instance $inst_name for $pin"
+    if {[string first / $pin] < 0} {
+        # An output port: the cell goes before the port's own buffer.
+        set flop ""
+        foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set flop [$iterm getInst]
+            }
+        }
+        if {$flop eq ""} {
+            error "no driver for the port $pin"
+        }
+        set d_pin [$flop findITerm A]
+    } else {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
+        set flop [$block findInst $inst_name]
+        if {$flop eq "NULL"} {
+            error "no instance $inst_name for $pin"
+        }
+        set d_pin [$flop findITerm $pin_name]
     }
-    set d_pin [$flop findITerm $pin_name]
     set old_net [$d_pin getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$index]
     set new_net [odb::dbNet_create $block eco_hold_${index}_net]

@@ -32,3 +32,28 @@ foreach path $paths {
 }
 close $table
 puts [format "ECO scan %s: %d endpoints, worst %s slack %.1f ps" $corner [llength $paths] $check $worst]
+
+# SETUP AT SS
+# The LVT cells on the data path of every endpoint within 5 ps of a setup miss, which the ECO
+# turns into their SLVT twins of the same footprint, with no change to placement or wires.
+if {$corner eq "SS"} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max 5.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {![string match *_ASAP7_75t_L $master] || [regexp {^(SDF|DFF|ICG|TAP)} $master]} continue
+            if {[string match clk* [get_full_name $cell]]} continue
+            dict set cells [get_full_name $cell] $master
+        }
+    }
+    set table [open $out/reports/eco_setup_SS.tsv w]
+    dict for {name master} $cells {
+        puts $table "$name\t$master"
+    }
+    close $table
+    puts "ECO scan SS: [dict size $cells] LVT cells on paths within 5 ps of a setup miss"
+}

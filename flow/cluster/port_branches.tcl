@@ -3,18 +3,15 @@ open_cluster $out/3_cts.odb 1
 set slow [sta::find_scene slow]
 
 # PORT REGISTER BRANCHES AT 1.0 GHZ
-# The tree balances each fill slice's port registers to 55 ps ahead of the strip flops by
-# delaying the early ones only. In the 2.0 layout the fill registers came 17 to 53 ps late at
-# SS, and their inputs missed hold at FF, while the write-back registers of strips 4 and 5,
-# on the strip trees, came up to 67 ps after the mean of the port registers, over the clocks
-# check's bound of 50 ps at this period. The builder had put a buffer of fanout one below
-# each fill slice's clock gate. Here that buffer is taken out and each fill branch buffer
-# becomes the tree's largest. A write-back slice whose registers stand more than 30 ps after
-# the mean of the bus slice registers gets a branch of its own from the strip's feed for its
-# clock gate, as the fill slices have. Moving every write-back slice so would pull the mean
-# early, and the partitions' fill_ready outputs, which count from it, then missed setup by
-# 26 ps. The valid and taken flops of every slice, which drive wb_valid and came last on the
-# strip trees, get a branch of their own, delayed to the mean.
+# On the 2.0 strip trees the write-back registers came up to 71 ps after the mean of the port
+# registers, over the clocks check's bound of 5% of the period (50 ps), since the trees of
+# some strips ran six levels deep. A write-back slice whose registers stand more than 25 ps
+# after the mean of the bus slice registers gets a branch of its own from the strip's feed
+# for its clock gate, as the fill slices have. The valid and taken flops of every slice,
+# which drive wb_valid and came last on the strip trees, get a branch of their own, delayed
+# to the mean. Every move pulls the mean earlier, and with it the budgets of the outputs:
+# making the fill branches faster as well, or moving every write-back slice, left the
+# partitions' fill_ready outputs 26 to 42 ps short on the global routes.
 proc group_arrivals {} {
     set groups {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -40,36 +37,6 @@ proc group_means {} {
 
 estimate_parasitics -placement
 puts "Bus slice registers at SS before: [group_means]"
-
-# BUFFERS BELOW THE FILL CLOCK GATES
-set single {}
-foreach slice {fill} {
-    for {set strip 0} {$strip < 8} {incr strip} {
-        set gate [$block findInst u_${slice}_slice$strip.u_cg_beat.u_icg]
-        set loads {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [$iterm getInst]
-            }
-        }
-        if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
-            lappend single [[lindex $loads 0] getName]
-        }
-    }
-}
-puts "Single-fanout buffers under the slice clock gates taken out: [llength $single]"
-if {[llength $single]} {
-    remove_buffers {*}$single
-}
-
-# FILL BRANCHES
-set large [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-for {set strip 0} {$strip < 8} {incr strip} {
-    set branch [$block findInst clk_fill_port$strip]
-    $branch setDoNotTouch 0
-    $branch swapMaster $large
-    $branch setDoNotTouch 1
-}
 
 # WRITE-BACK BRANCHES
 join_regions
@@ -110,11 +77,11 @@ for {set strip 0} {$strip < 8} {incr strip} {
     }
     set valid_branch($strip) [wb_branch clk_wb_valid$strip $pins $feed [[[lindex $pins 0] getInst] getLocation]]
     dict set valid_pins $strip $pins
-    if {$late > 30.0} {
+    if {$late > 25.0} {
         wb_branch clk_wb_port$strip [list [$gate findITerm CLK]] $feed [$gate getLocation]
     }
     puts [format "wb%d: registers %.1f ps after the mean of %.1f ps, clock gate %s" $strip $late $mean \
-        [expr {$late > 30.0 ? "on a branch" : "on the strip tree"}]]
+        [expr {$late > 25.0 ? "on a branch" : "on the strip tree"}]]
 }
 join_regions
 detailed_placement

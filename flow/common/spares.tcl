@@ -178,3 +178,6 @@ foreach entry $anchors {
     incr group
 }
 puts "Spare cells: [llength $spare_list] in $group groups"
+
+# The spares' supply pins join the rails by the design's global connection rules.
+global_connect
