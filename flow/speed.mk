@@ -35,8 +35,10 @@ SPEED_PARTITION_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(SPEED_SOURCES)/rtl
 	PARTITION_FLOORPLAN_HOOKS=flow/partition/power_columns.tcl \
 	PARTITION_SCAN_STITCH_HOOKS=flow/partition/spares.tcl
 
+# The pictures come from the stages' DEFs, which only a finished stage leaves behind.
 partition-1ghz: speed-sources
-	$(SPEED_PARTITION_MAKE) partition pictures-partition
+	$(SPEED_PARTITION_MAKE) partition
+	$(SPEED_PARTITION_MAKE) pictures-partition
 
 # The hooks source the shared spare-cell script, which their stages' stamps must see.
 $(SPEED_PARTITION)/stamps/scan_stitch.sha: flow/common/spares.tcl
