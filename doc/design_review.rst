@@ -342,7 +342,10 @@ release run ``r05-release-2.0``.
        SS, and the fill registers' clock lead is capped by the clocks check.
      - Moderate
      - Hold of at least 0 as the goal at both levels. The aims are +10 ps at the partition
-       and 1.1's +5.8 ps at the top.
+       and 1.1's +5.8 ps at the top. The routed top gets a scripted hold ECO that times it
+       one corner a session, as sign-off does, and puts delay cells where hold at FF is
+       under +10 ps and setup keeps 4 ps; the late write-back registers get clock branches
+       of their own so that every port register stays within 50 ps of the mean.
      - Hold of the 2.0 top at FF in its sign-off run (``opu_cluster-1ghz``) and its port
        report.
    * - Minor

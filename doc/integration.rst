@@ -167,15 +167,16 @@ patches to a copy of the sources in ``build/speed/src``, and runs the 1.x stages
      - Places the spare groups, then legalizes
    * - Top, clock tree
      - ``flow/cluster/port_branches.tcl``
-     - Makes the fill branches faster, and gives late write-back slices and every slice's
-       valid and taken flops branches from the strip feed
+     - Gives late write-back slices and every slice's valid and taken flops branches from
+       the strip feed
    * - Top, clock tree
      - ``flow/cluster/scan_tails.tcl``
      - Takes the buffers off the tails of the top's scan chains before the reorder
    * - Top, detailed route
      - ``flow/cluster/eco_scan_ff.tcl``, ``eco_scan_ss.tcl``, ``eco_hold.tcl``
-     - Times the routed top one corner a session and puts a delay cell before each register
-       whose hold at FF is under the target, then routes the changed nets
+     - Times the routed top one corner a session, makes the LVT cells of near-critical paths
+       SLVT, puts a delay cell before each register or output whose hold at FF is under the
+       target, and routes the changed nets
 
 The region assignment of 1.x lets a cell join a strip when its small nets touch that strip
 alone, and counts the spine's named registers among such cells. In the 2.0 netlist two NOR
@@ -187,23 +188,23 @@ The top's scan outputs stand on the west edge. At 1.0 GHz placement repair strun
 buffers on the tail of chain 70, deeper than the 8 that the link search after the clock
 tree looks, so the clock-tree hook takes the tail buffers out before the reorder.
 
-The clock tree of 1.x balances the fill slices' port registers to 55 ps ahead of the strip
-flops by delaying early taps only. In 2.0 they came late instead, 17 to 53 ps at SS, since
-the builder put a buffer of fanout one below each fill slice's clock gate, and the
-write-back registers of strips 4 and 5 came up to 71 ps after the mean of the port
-registers, over the clocks check's bound of 5% of the period (50 ps). The port branch hook
-takes those buffers out, makes the fill branch buffers BUFx16f, and hangs the clock gate of
-each write-back slice that is more than 30 ps late, and the valid and taken flops of every
-slice, on branches of their own from the strip feed. Moving every write-back slice would
-pull the mean early, and the partitions' ``fill_ready`` outputs, which count from it, then
-missed setup by 26 ps.
+On the 2.0 strip trees, some six levels deep, the write-back registers came up to 71 ps
+after the mean of the port registers, over the clocks check's bound of 5% of the period
+(50 ps). The port branch hook hangs the clock gate of each write-back slice that is more than
+25 ps late on a branch of its own from the strip feed, as the fill slices have, and gives
+the valid and taken flops of every slice their own branch, delayed to the mean. Each move
+pulls the mean earlier, and the partitions' ``fill_ready`` outputs count from it: making the
+fill branches faster as well, or moving every write-back slice, left them 26 to 42 ps short
+on the global routes. Run ``s02`` gives the steps.
 
 The flow times both corners in one session and reads hold at the fill inputs about 20 ps
 better than sign-off does at FF. The last misses are therefore closed by a scripted ECO on
-the routed top, which times it as sign-off does, one corner a session on extracted wires,
-and puts an HB1 to HB3 delay cell before the D pin of each register whose hold is under
-the target, as long as its setup at SS keeps 4 ps. Every other cell stays locked, and the
-changed nets are routed again. The cells and counts are in the release run's record.
+the routed top, which times it as sign-off does, one corner a session on extracted wires.
+It makes the LVT cells on paths within 5 ps of a setup miss at SS their SLVT twins, which
+have the same footprint, and puts an HB1 to HB4 delay cell before each register or output
+port whose hold at FF is under +10 ps, as long as its setup at SS keeps 4 ps. Every other
+cell stays locked, and the changed nets are routed again. The counts are in the release
+run's record.
 
 The 1.x stages keep their inputs and stamps, so ``make cluster eco`` reruns no 1.x stage.
 
