@@ -48,16 +48,28 @@ With hold closed, sign-off's clocks check failed: the write-back registers of st
 (50 ps), on strip trees of six levels (``probe_c2c``). Moving every write-back slice's clock
 gate onto a branch from the strip feed, as the fill slices have, pulled the mean early, and
 the partitions' ``fill_ready`` outputs, which count from it, missed setup by 26 ps on the
-global routes. The hook now moves only the clock gates of slices more than 30 ps after the
-bus slice registers' mean (strips 4, 5 and 6, 48.7, 70.5 and 31.3 ps late), and gives every
+global routes. The hook then moved only the clock gates of slices more than 30 ps after the
+bus slice registers' mean (strips 4, 5 and 6, 48.7, 70.5 and 31.3 ps late), and gave every
 slice's valid and taken flops a branch of their own. Alone on a branch those two flops came
-100 ps before the mean (``probe_c2d``), so delay buffers now stand before their branch until
+100 ps before the mean (``probe_c2d``), so delay buffers were put before their branch until
 they are within 10 ps of it.
 
 The ECO's first target, +4 ps in its own sessions, gave -0.27 ps at sign-off on two fill
 inputs of slice 5, whose reference register differs from the ECO session's. The target is
 now +10 ps, with the delay cells' values measured on the routed top (HB1 11 ps at FF, not the
 13 ps from the library alone), and HB4 for the registers that need more than 25 ps.
+
+Last step: fill branches as built, SLVT in the ECO
+--------------------------------------------------
+
+On that build the partitions' ``fill_ready`` outputs still came 26 to 42 ps short on the
+global routes, since the faster fill branches of the second step had pulled the port
+registers' mean early, and ``fill_ready`` counts from it. In the last build the clock-tree
+hook leaves the fill branches as the tree builder made them and moves only the write-back
+slices more than 25 ps after the mean. The routed ECO also makes the LVT cells of paths within
+5 ps of a setup miss at SS their SLVT twins (same footprint) and pads the output ports' hold.
+The spare cells now join the rails in the stage that places them, since the placement gate
+had found 594 loose supply pins. This is the layout that the release run signs off.
 
 Results
 -------
@@ -90,5 +102,16 @@ Results
      - +9.0
      - fill -33.6 to +24.8, write-back -1.9 to +33.4 ps at SS
      - 1,829
+   * - Fill branches as built, write-back slices over 25 ps moved, SLVT swaps (flow port
+       report)
+     - +8.7
+     - +9.9
+     - clocks check passed (``probe_c2f``)
+     - 411 delay cells, 9 SLVT swaps
+   * - The same layout, sign-off timing and clock checks only (``probe_c2f``)
+     - +12.1
+     - +7.1
+     - passed
+     -
 
 The release run ``r05-release-2.0`` gives the sign-off figures of the last step.
