@@ -233,7 +233,7 @@ pictures-partition: $(PARTITION_BUILD)/floorplan.png $(PARTITION_BUILD)/place.pn
 # copy, which the check must refuse.
 check-partition: $(PARTITION_BUILD)/place.odb
 	$(PARTITION_FLOW) CHECK_DB=$< $(call layout,flow/check_floorplan.tcl,$(PARTITION_LOGS)/check_floorplan.log)
-	@grep -E '^(CHECK|PASS|FAIL|Scan chain)' $(PARTITION_LOGS)/check_floorplan.log
+	@grep -E '^(CHECK|PASS|FAIL|Scan chain|Spare)' $(PARTITION_LOGS)/check_floorplan.log
 
 check-partition-bad: $(PARTITION_BUILD)/place.odb
 	$(PARTITION_FLOW) BAD_DB=$(PARTITION_BUILD)/bad/place.odb \

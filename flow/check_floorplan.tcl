@@ -287,15 +287,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     puts [format "Scan chain %d on %s: %d flops" $chain [join [dict keys $clocks] ,] $length]
 }
+# Spare flops (release 2.0) stay off the chains by design, with SI and SE tied: they are
+# counted apart, and every other scan flop must be on a chain.
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-        incr unchained
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr unchained
+        }
     }
 }
 if {$unchained} {
     lappend chain_faults "$unchained scan flops on no chain"
 }
+puts "Spare scan flops off the chains: $spare_flops"
+
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 if {$spread > 1} {
     lappend chain_faults "core_clk chains differ by $spread flops"
