@@ -4,7 +4,7 @@
 # folder like the ECO's. Its constraints, the extra power straps and the spare cells come in
 # through new files and the stage hooks, so every 1.x stage keeps its inputs and its stamp.
 .PHONY: speed speed-sources partition-1ghz cluster-1ghz place-partition-1ghz place-cluster-1ghz ir-grid-1ghz \
-	speed-own-checks signoff-1ghz signoff-1ghz-partition signoff-1ghz-cluster bench-offgrid
+	speed-own-checks signoff-1ghz signoff-1ghz-partition signoff-1ghz-cluster bench-offgrid picture-spares release-pictures-2.0
 
 SPEED_SOURCES := build/speed/src
 SPEED_PATCHES := eco/rtl.patch eco/bench.patch speed/rtl.patch
@@ -140,3 +140,29 @@ signoff-1ghz: signoff-1ghz-partition signoff-1ghz-cluster
 # sign-off run.
 bench-offgrid: speed-sources
 	scripts/bench_period.sh $(SPEED_SOURCES) 0.9935 build/bench_offgrid
+
+# PICTURES OF THE SPARE CELLS
+# Where the spare groups stand on the routed 2.0 partition and top, drawn from their final DEFs.
+SPARE_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+$(SPEED_PARTITION)/spares.png: $(SPEED_PARTITION)/final/opu_partition.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< $(SPARE_PICTURE_LEFS:%=--lef %) --pattern '^spare_' --out $@
+
+$(SPEED_CLUSTER)/spares.png: $(SPEED_CLUSTER)/final/opu_cluster.def $(SPEED_PARTITION)/views/opu_partition.lef \
+		scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< $(SPARE_PICTURE_LEFS:%=--lef %) --lef $(SPEED_PARTITION)/views/opu_partition.lef \
+		--pattern '^spare_' --scale 2 --out $@
+
+# The DEFs exist only once the stages have run, so the pictures are made in a second call.
+picture-spares: speed
+	$(MAKE) --no-print-directory $(SPEED_PARTITION)/spares.png $(SPEED_CLUSTER)/spares.png
+
+# COMMITTED PICTURES OF RELEASE 2.0
+# runs/images/*_2.0.png are made by this target from the build: the routed pictures of both
+# levels shrunk four times by scripts/shrink_png.py, and the spare cells' pictures.
+release-pictures-2.0: picture-spares
+	python3 scripts/shrink_png.py --factor 4 $(SPEED_PARTITION)/detail_route.png runs/images/partition_route_2.0.png
+	python3 scripts/shrink_png.py --factor 4 $(SPEED_CLUSTER)/6_detail_route.png runs/images/cluster_route_2.0.png
+	cp $(SPEED_PARTITION)/spares.png runs/images/spares_partition_2.0.png
+	cp $(SPEED_CLUSTER)/spares.png runs/images/spares_cluster_2.0.png
