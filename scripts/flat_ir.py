@@ -453,13 +453,14 @@ def main():
                         help="the partition's run folder under --signoff")
     parser.add_argument("--top-run", default="opu_cluster", help="the top's run folder under --signoff")
     parser.add_argument("--out", default="build/levels/flat_ir", help="folder of the figures and maps")
-    parser.add_argument("--sram-floor-mw", type=float, default=SRAM_ACCESS_W * 1e3,
-                        help="SRAM power at one access per core cycle, in mW (2.35 at 1.0 GHz)")
+    parser.add_argument("--sram-floor-mw", type=float, default=None,
+                        help="SRAM power at one access per core cycle, in mW (2.0 if not given; 2.35 at 1.0 GHz)")
     parser.add_argument("--router", default=os.environ.get("ROUTER", "openroad -threads 4 -no_splash -exit"),
                         help="command that runs the analysis script")
     args = parser.parse_args()
     global SRAM_ACCESS_W
-    SRAM_ACCESS_W = args.sram_floor_mw * 1e-3
+    if args.sram_floor_mw is not None:
+        SRAM_ACCESS_W = args.sram_floor_mw * 1e-3
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     os.makedirs(args.out, exist_ok=True)
     for path in (args.top, args.partition):
