@@ -41,6 +41,20 @@ opu_partition,setup_slack_ns,0.084899
 opu_partition,synth_cells,25675
 opu_partition,timed_endpoints,29854
 opu_partition,wire_length_um,216325
+opu_partition-1ghz,bench_lane_row_cycles,1024
+opu_partition-1ghz,cell_area_um2,5145.91
+opu_partition-1ghz,core_area_um2,20019.4
+opu_partition-1ghz,die_area_um2,20672.4
+opu_partition-1ghz,excepted_endpoints,756
+opu_partition-1ghz,exceptions,8
+opu_partition-1ghz,hold_slack_ns,0.008405
+opu_partition-1ghz,max_delays_ns,1
+opu_partition-1ghz,period_ns,1
+opu_partition-1ghz,power_mw,16.137
+opu_partition-1ghz,setup_slack_ns,0.027487
+opu_partition-1ghz,synth_cells,26160
+opu_partition-1ghz,timed_endpoints,29860
+opu_partition-1ghz,wire_length_um,217274
 opu_partition-eco,bench_lane_row_cycles,1024
 opu_partition-eco,cell_area_um2,4971.69
 opu_partition-eco,core_area_um2,20019.4

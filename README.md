@@ -2,15 +2,72 @@
 
 Tupira-OPU is the near-bank AdamW update cluster of an HBM4 training-PIM base die: eight
 copies of one hardened partition (`opu_partition`) under a shared top (`opu_cluster`), in
-ASAP7 at 850 MHz. Each partition stages DRAM row bursts of weight, gradient and both
+ASAP7, at 850 MHz (release 1.1) and 1.0 GHz (release 2.0). Each partition stages DRAM row bursts of weight, gradient and both
 moments in eight 256x64 SRAMs, runs them through a pipelined AdamW lane with BF16
 multiplies, FP32 adds and stochastic rounding, and streams the results back. The top
 decodes the PIM controller's commands, derives the bias-corrected learning rate and
 carries the parameter set to the partitions over a register ring.
 
-![Routed cluster](runs/images/cluster_route.png)
+![Routed cluster, release 1.1](runs/images/cluster_route.png)
 
-This is release 1.1. It adds the gradient guard: a gradient element of 2^64 or more,
+The project has two products, both built by make from this repository:
+
+- **Release 2.0**, the 1.0 GHz speed grade: the 1.1 function at `core_clk` 1.000 ns at SS
+  0.63 V 100 C, on a new base implemented at both levels from synthesis, with spare cells at
+  both levels for later metal-only fixes. It is cycle-identical to 1.1 at the cluster ports.
+- **Release 1.1**, 850 MHz: the 1.0 databases with the gradient-guard ECO (tag `v1.1`).
+
+## Release 2.0 (1.0 GHz)
+
+![Routed 2.0 cluster](runs/images/cluster_route_2.0.png)
+
+State at commit @@COMMIT@@ (run `r05-release-2.0`):
+
+- From a clean clone of commit d8db435 with an empty build folder, `make -j2 signoff
+  SIGNOFF_JOBS=10 SIGNOFF_FLAGS_2.0=--record` built 1.0, the 1.1 ECO and 2.0 at both levels,
+  and signed off 1.1 again: SIGNOFF PASS at `opu_partition-eco` (30 checks) and
+  `opu_cluster-eco` (31 checks), with 1.1's record check held to its own release figures.
+  It then stopped in `eco-own-checks`, at a syntax error of the flat IR script. Commit
+  cbe0f60 fixed the script; the clone was moved to it (no layout input changed, and no
+  stage ran again), and `make eco-own-checks` and `make signoff-1ghz SIGNOFF_JOBS=12
+  SIGNOFF_FLAGS_2.0=--record` ran in the same clone.
+- 2.0 partition (`opu_partition-1ghz`): @@P_VERDICT@@.
+- 2.0 top (`opu_cluster-1ghz`): @@C_VERDICT@@.
+- Own checks on the 2.0 layouts (`make speed-own-checks`): @@OWN@@.
+- **Not yet done:** `signoff run --release` on the two 2.0 levels, and one uninterrupted
+  `make signoff` from a clean checkout. Release 2.0 is therefore not released; see What is
+  open.
+
+What 2.0 changes against 1.1:
+
+- RTL. One patch for speed, `speed/rtl.patch`, on top of the 1.1 patches: `cmd_ready` and
+  the command credit, and the status queue's pop, are computed for each case from registered
+  state, with the port's bits selecting only at the end. The bench passes 12 of 12 at
+  1.176 ns and 1.0 ns with port traces equal to 1.1's, and the 2.0 top RTL is proved
+  equivalent to 1.1's by the equivalence tool. The planned second entry in each write-back
+  slice was not made, since it is not cycle-neutral (the packer's credit return moves by a
+  cycle); that path is closed by layout with a `wb_ready` budget of 680 ps (`s01`, `s02`).
+- Constraints. `constraints/*_1ghz.sdc`: `func` at 1,000 ps, the same external delays, and
+  partition budgets derived again from the top's flat arrivals (`scripts/partition_budgets.tcl`;
+  Tupira-OPU integration notes, section Partition budgets of release 2.0).
+- Layout. Same outlines, SRAM places, pins and bump map as 1.x. The partition grid has two
+  more M5 pairs at the SRAM columns' inner edges (SG-03). Spare cells: 27 groups (297 cells)
+  a partition and 22 groups (242 cells) in the top, named `spare_*`, listed in the hand-off
+  (`spare_cells.csv`). Spare flops stay off the scan chains, with D, SI and SE tied low.
+  Pictures: [partition](runs/images/partition_route_2.0.png),
+  [spare cells, partition](runs/images/spares_partition_2.0.png),
+  [spare cells, top](runs/images/spares_cluster_2.0.png).
+- Top closure. Write-back slices more than 25 ps late get their own clock branch, the valid
+  and taken flops a branch delayed to the mean, and a scripted ECO on the routed top, timed
+  one corner a session, put 411 delay cells and 9 SLVT swaps in (`s02`).
+
+### Targets of release 2.0
+
+@@TARGETS@@
+
+## Release 1.1 (850 MHz)
+
+Release 1.1 adds the gradient guard: a gradient element of 2^64 or more,
 infinity or NaN is taken as +0, and STATUS bit 5 (`grad_zeroed`) reports it. The change is
 an ECO on the frozen 1.0 databases. A `make signoff` from a clean checkout of commit
 d991896 built 1.0, applied the ECO and gave SIGNOFF PASS on the ECO's configurations at both
@@ -22,7 +79,7 @@ which differs from ba7e27d only in documents, run records and the own checks' SP
 another run is named; records are in `runs/`. The hand-off views come from `make handoff`,
 and the integration notes are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1 against 1.0
+### Release 1.1 against 1.0
 
 - RTL. The change is two patches, `eco/rtl.patch` and `eco/bench.patch`, which make
   applies to a copy of `rtl/`, `tb/`, `model/` and `tests/` in `build/eco/src`. `rtl/` and
@@ -42,7 +99,7 @@ and the integration notes are in [doc/integration.rst](doc/integration.rst).
   steps, reading the flag over the ring. Checks for three mutants that outlived the first
   1.1 bench were added to `steps`, `row_order` and `stalls` (`e02-eco-bench`).
 
-## Targets
+### Targets of release 1.1
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -128,12 +185,15 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests of 1.0 and 1.1, function checks with mutants at both levels of 1.1 and lock and design of 1.0, the partition flow through placement with its gate, equivalence, early sign-off and the floorplan check |
-| `make partition` | 1.0 partition from RTL to GDS and hand-off views |
-| `make cluster` | 1.0 top synthesis to GDS and views, and the IR runs |
+| `make ci` | The test command: model tests of 1.0, 1.1 and 2.0, function checks with mutants at both levels on the 2.0 source, lock and design of every configuration, the 2.0 partition flow through placement with its gate, floorplan and scan check, equivalence, early sign-off, each also refusing its bad case |
+| `make partition`, `make cluster` | 1.0 partition and top from RTL to GDS and views (the 1.1 ECO's start) |
 | `make eco` | Release 1.1: the patched sources, their synthesis, the ECO stage on the 1.0 partition, its fill, GDS and views, and the top's GDS and views with them |
-| `make handoff` | Both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of 1.1 in `build/handoff`, after the LEF pin check |
-| `make signoff` | Release 1.1: 1.0, the ECO, the sign-off command on the ECO's configurations, and the own checks on its layouts; `SIGNOFF_FLAGS=--record` or `--release` pass through (`make signoff-1.0` for release 1.0) |
+| `make speed` | Release 2.0: the 2.0 sources (`speed/rtl.patch` on the 1.1 sources) and both levels from synthesis to GDS and views, with pictures |
+| `make handoff` | Each grade's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, in `build/handoff/1.1` and `build/handoff/2.0` (with `spare_cells.csv`), after the LEF pin check |
+| `make signoff` | 1.0, the 1.1 ECO and 2.0, then the sign-off command and own checks of 1.1 and then of 2.0; `SIGNOFF_FLAGS`, `SIGNOFF_FLAGS_1.1` and `SIGNOFF_FLAGS_2.0` pass `--record` or `--release` through (`make signoff-1.0` for release 1.0) |
+| `make signoff-1ghz`, `make speed-own-checks` | The 2.0 sign-off of both levels and the own checks on the 2.0 layouts |
+| `make bench-offgrid` | The locked bench at a core period of 0.9935 ns, off the ring clock's grid (evidence beside sign-off) |
+| `make release-pictures-2.0` | The committed 2.0 pictures in `runs/images` |
 
 ## Layout of the repository
 
@@ -141,6 +201,7 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
 | `eco/` | Release 1.1 as patches of the RTL, and of the bench and models |
+| `speed/` | Release 2.0's patch of the 1.1 RTL for speed |
 | `sim/` | Simulation models of the SRAM macro and the clock gate cell |
 | `tb/` | Self-checking testbench of `opu_cluster`, release 1.0 |
 | `model/` | Bit-exact reference model in Python |
