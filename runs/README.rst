@@ -179,3 +179,23 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows)
      - 222,557 cells over both levels by synthesis; partition 29,402 placed
+   * - ``s01-first-2.0-build``
+     - both
+     - partition routed and probed (19 of 19 checks, not a sign-off run); top routed with the
+       1.1 top RTL
+     - +28.4 partition (probe)
+     - 0
+     - +8.2 partition (probe); top -5.3 at ``wb6_ready`` (probe)
+     - 0
+     - 0 router violations
+     - partition 26,099 cells by synthesis, 54.1%
+   * - ``s02-top-closure-2.0``
+     - top
+     - speed patch in; five closure steps to the routed ECO, each judged by the flow's port
+       report and a sign-off timing and clock probe
+     - +8.7 (flow port report), +12.1 (probe)
+     - 0
+     - +9.9 (flow port report), +7.1 (probe)
+     - 0
+     - 0 router violations
+     - 411 delay cells and 9 SLVT swaps by the routed ECO

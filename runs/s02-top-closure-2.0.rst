@@ -114,4 +114,5 @@ Results
      - passed
      -
 
-The release run ``r05-release-2.0`` gives the sign-off figures of the last step.
+The record run of ``r05-release-2.0`` gives the sign-off figures of the last step: setup
++12.1 ps and hold +7.1 ps, the same as ``probe_c2f``.
