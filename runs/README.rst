@@ -199,3 +199,14 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 router violations
      - 411 delay cells and 9 SLVT swaps by the routed ECO
+   * - ``r05-release-2.0``
+     - both
+     - make signoff from a clean checkout (1.1 signed off again; 2.0 by hand after a stop),
+       then signoff --release on 2.0, SIGNOFF PASS at both 2.0 levels; clock skew at SS and
+       one reset bad case open
+     - +27.5 partition, +12.1 top (sign-off)
+     - 0
+     - +8.4 partition, +7.1 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows)
+     - 26,160 and 17,585 cells by synthesis; 31,327 and 30,308 placed

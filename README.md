@@ -21,7 +21,8 @@ The project has two products, both built by make from this repository:
 
 ![Routed 2.0 cluster](runs/images/cluster_route_2.0.png)
 
-State at commit @@COMMIT@@ (run `r05-release-2.0`):
+State from run `r05-release-2.0` (layouts built from a clean clone of d8db435, signed off at
+commits cbe0f60 to 4afdf0a, which changed no layout input):
 
 - From a clean clone of commit d8db435 with an empty build folder, `make -j2 signoff
   SIGNOFF_JOBS=10 SIGNOFF_FLAGS_2.0=--record` built 1.0, the 1.1 ECO and 2.0 at both levels,
@@ -31,12 +32,19 @@ State at commit @@COMMIT@@ (run `r05-release-2.0`):
   cbe0f60 fixed the script; the clone was moved to it (no layout input changed, and no
   stage ran again), and `make eco-own-checks` and `make signoff-1ghz SIGNOFF_JOBS=12
   SIGNOFF_FLAGS_2.0=--record` ran in the same clone.
-- 2.0 partition (`opu_partition-1ghz`): @@P_VERDICT@@.
-- 2.0 top (`opu_cluster-1ghz`): @@C_VERDICT@@.
-- Own checks on the 2.0 layouts (`make speed-own-checks`): @@OWN@@.
-- **Not yet done:** `signoff run --release` on the two 2.0 levels, and one uninterrupted
-  `make signoff` from a clean checkout. Release 2.0 is therefore not released; see What is
-  open.
+- 2.0 partition (`opu_partition-1ghz`): record run SIGNOFF PASS, 28 checks; release run
+  (`--release`, at commit 55cb793 with the record committed) SIGNOFF PASS, 29 checks, record
+  16 of 16.
+- 2.0 top (`opu_cluster-1ghz`): record run SIGNOFF PASS, 29 checks; release run (at commit
+  4afdf0a, both records committed) SIGNOFF PASS, 30 checks, record 16 of 16.
+- Own checks on the 2.0 RTL and layouts (`make -i speed-own-checks`, each line read): all
+  pass but two. The clock tree's `core_clk` skew at SS is 111.7 ps, over the 100 ps limit,
+  and the four-state reset check does not refuse its bad case `unknown_input` on the 2.0
+  RTL. Every other bad case is refused.
+- **Not closed:** the clock skew target at SS and the reset check's bad case (below), and
+  one uninterrupted `make signoff` from a clean checkout. Release 2.0 is signed off by the
+  sign-off command at both levels, but it is not tagged as a release while these stay open;
+  see What is open.
 
 What 2.0 changes against 1.1:
 
@@ -63,7 +71,31 @@ What 2.0 changes against 1.1:
 
 ### Targets of release 2.0
 
-@@TARGETS@@
+| Target | Limit | Measured (2.0) | 1.1 | Run |
+| --- | --- | --- | --- | --- |
+| `core_clk` period | <= 1.000 ns | 1.000 ns | 1.176 ns | sign-off goals, `r05` |
+| Setup at SS, partition, both modes | >= 0 | +27.5 ps | +84.9 ps | `r05` record |
+| Hold, partition, every corner | >= 0 (aim +10) | +8.4 ps at FF | +10.3 ps | `r05` record |
+| Setup at SS, top (partitions by their views) | >= 0 | +12.1 ps | +67.5 ps | `r05` record |
+| Hold, top, every corner | >= 0 (aim +5.8) | +7.1 ps at FF | +5.8 ps | `r05` record |
+| Top port registers from the mean | <= 50 ps (5% of the period) | 46.6 ps at SS | 41.3 ps (bound 58.8) | sign-off clocks, `r05` |
+| Flat timing, both levels, both modes, SS and FF | >= 0 | setup +4.8 ps (func SS), hold +3.3 ps (func FF), +2.5 ps (shift FF) | setup +42.2, hold +8.6 ps | `make speed-own-checks`, `r05` |
+| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 445.4 / 362.3 / 319.0 ps, `ring_clk` 249.5 / 197.0 / 169.8 ps | 414.4 / 332.1 / 288.6 ps | `make speed-own-checks`, `r05` |
+| Clock skew, all `core_clk` flops, SS / TT / FF | <= 100 ps | **111.7 ps at SS: missed**; 96.0 / 89.8 ps at TT / FF, over 59,639 sinks (`ring_clk` 24.7 / 18.4 / 16.9 ps) | 75.5 / 57.4 / 51.4 ps | `make speed-own-checks`, `r05` |
+| SLVT share, partition / top / cluster | <= 32% | 9.7 / 4.4 / 9.1% | 3.0 / 2.3 / 3.0% | `make speed-own-checks`, `r05` |
+| Partition utilization | 49 to 57% | 54.1%; cell area 5,146 um2 against 4,972 (+3.5%), from synthesis at 1.0 ns (26,160 cells against 25,623), more repair buffers and the 297 spare cells (31,327 placed against 29,402) | 53.2% | `make speed-own-checks`, `r05` |
+| Partition die area | <= 20,673 um2 | 20,672 um2 | 20,672 um2 | sign-off goals, `r05` |
+| Plain channels | <= 12 um | 10.1 um | 10.1 um | `make speed-own-checks`, `r05` |
+| Static IR, partition share at 1.0 x | <= 0.8% | 0.60% (VSS) | 0.66% | sign-off ir, `r05` |
+| Static IR, top share at 1.0 x | <= 1.6% | 0.57% (VSS) | 0.54% | sign-off ir, `r05` |
+| Static IR, flat, 1.25 x peak, SRAM floor 2.35 mW | <= 3% per rail | VDD 1.28%, VSS 1.45%; SRAMs 29.1% of 134.6 mW | VDD 1.60%, VSS 1.30% | `make speed-own-checks`, `r05` |
+| Lane latency, SRAM read to last beat | <= 36 cycles | 31 | 31 | `make lane-latency` on the 2.0 RTL, `r05` |
+| Four-state reset | no X after release | 3 of 3 runs, 849,940 checks, 0 faults (its bad case `unknown_input` is not caught on 2.0) | 0 faults | `make reset-x`, `r05` |
+| Scan shift, every chain of both levels | no error | partition 8 of 8 chains, 7,038 flops; cluster 72 of 72 chains, 61,970 flops (spare flops off the chains) | 72 of 72, 61,970 flops | `make scan-shift-cluster`, `r05` |
+| Throughput, `lane_row_cycles` | 1,024 | 1,024 | 1,024 | sign-off bench, `r05` |
+| Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows) | 0 and 0 | `r05` record |
+| Spare cells | about 1% of instances | 297 a partition (27 groups), 242 in the top (22 groups) | none | hand-off list, `r05` |
+| Peak power, cluster, at TT | | 134.6 mW (16.14 mW a partition) | 115.8 mW | sign-off power, `r05` |
 
 ## Release 1.1 (850 MHz)
 
@@ -132,20 +164,58 @@ included: eight partitions of 29,410 and a top of 23,815 (`r04-release-1.1`).
 
 ## What is closed and what is open
 
-Closed:
-- Specification, interface and design review (`doc/`) of release 1.1, with the change's
-  review findings EC-01 to EC-04 each covered by a test or run, and the reference model
-  with its tests against double-precision AdamW and the guard.
-- Full-size RTL of both levels, and a testbench of twelve runs with coverage and mutants
-  passing on the patched RTL.
+Closed, release 2.0:
+- Specification, interface, integration notes and design review (`doc/`) of release 2.0,
+  with the review findings SG-01 to SG-05 each covered by a test or run.
+- The speed patch, cycle-neutral at the ports: the locked bench passes at 1.0 ns in
+  sign-off (RTL and gate level on the 2.0 netlists), with coverage and mutants on the 2.0
+  source; the bench also passes at 0.9935 ns, off the ring clock's grid (`make
+  bench-offgrid`, evidence beside sign-off and not a sign-off run).
+- Both 2.0 levels built from synthesis from a clean checkout and given SIGNOFF PASS at
+  1.0 ns with `--record` (`r05`), with the figures committed in `runs/signoff.csv`.
+- Release 1.1 signed off again, unchanged, from the same clean checkout, held to its own
+  record.
+- The own checks on the 2.0 RTL and layouts, as listed in the targets table (`r05`), except
+  the two items under Open.
+
+Open, release 2.0:
+- Clock skew over all `core_clk` flops at SS is 111.7 ps, over the 100 ps limit (96.0 and
+  89.8 ps at TT and FF). The spread lies in the top's own flops: the latest is a top spare
+  flop, `spare_g20_flop` (445.4 ps), clocked from its neighbourhood's leaf, and the earliest
+  the valid flop of fill slice 5 (333.7 ps) on the valid and taken flops' own branch. Both
+  are 2.0 changes; no fix was tried (`r05`). Sign-off's clocks check, which bounds the port
+  registers' offset from their mean, passed.
+- One uninterrupted `make signoff` from a clean checkout has not been run: the run of `r05`
+  stopped at a syntax error of the flat IR script (fixed in cbe0f60), and its 2.0 part then
+  stopped at the reset check's bad case below; the remaining targets ran by hand in the same
+  clone.
+- The reset check's bad case `unknown_input` (`cmd_valid` left X) is not caught on the 2.0
+  RTL, where `cmd_ready` no longer depends on the port through logic: a listed miss of the
+  check, which makes `make speed-own-checks` and `make signoff` stop there (`r05`).
+- The second entry in each write-back slice that the plan named was not made, since it is
+  not cycle-neutral; `wb_ready` is closed by layout with a 680 ps budget, and the
+  partition's worst setup path starts there (+27.5 ps).
+- Hold is +8.4 ps at the partition, under the aim of +10 ps; the top reaches +7.1 ps, above
+  1.1's +5.8 ps. The top's port registers reach 46.6 ps of the 50 ps bound.
+- The top's results respond chaotically to small changes of the clock branches (`s02`).
+- Spare flops stay off the scan chains, so they are not tested by scan.
+- DRC runs on sampled windows (47 of 231 at the partition, 396 of 1,980 at the top, one draw
+  each). The SRAM is an abstract with its pins only, its timing view is typical only, and
+  power comes from a simulation without cell delays.
+
+Closed, release 1.1:
+- Specification, interface and design review of release 1.1, with the change's review
+  findings EC-01 to EC-04 each covered by a test or run, and the reference model with its
+  tests against double-precision AdamW and the guard.
 - Release 1.1 as an ECO on the frozen 1.0 databases: both levels signed off from a clean
-  checkout with their frozen checks, the release bars passing, and the 1.0 databases still
-  built by make as the ECO's start.
+  checkout with their frozen checks, the release bars passing (`r04`), and again from the
+  clean checkout of `r05`.
 - Flat timing, clock tree at every corner, flat IR, scan shift through all 72 chains, lane
   latency, four-state reset, the floorplan targets and the hand-off LEF's pins, on the ECO's
-  RTL and layouts, by the project's own scripts, each seen to fail on a bad input.
+  RTL and layouts, by the project's own scripts, each seen to fail on a bad input (again in
+  `r05`, with the same figures).
 
-Open:
+Open, release 1.1:
 - Top hold is +5.8 ps at sign-off, under the aim of +10 ps, as in 1.0. The 5% derates on
   the clock path that a port shares with the reference register are not given back, which
   costs about 30 ps at FF, and 1,045 fill inputs stay under +10 ps (`c07`). A hold ECO at
@@ -160,16 +230,16 @@ Open:
   bench does not aim that race. Two survivors are argued equivalent and get no test, and
   the top's one survivor (a clock-gate enable of a write-back slot) cannot change any
   output (`e02-eco-bench`). A set of the flag without a valid element cannot be told apart
-  at the ports.
+  at the ports. On the 2.0 source the mutant scores are 90% and 100% (partition) and 100%
+  and 95% (top); its survivors were not compared one by one with those of 1.1.
 - The release run is two commands after `make signoff`, since the record has to be
   committed between the record run and the release run.
 - The ECO's hold buffers on the flag (three BUFx2) were sized by hand from the first try,
-  and no spare cells were placed for a later metal-only ECO.
+  and 1.1 has no spare cells for a later metal-only ECO.
 - DRC runs on sampled windows. At the ECO partition seven draws (the sign-off run's and
   seeds 2 to 7, which are evidence and not sign-off runs) cover 124 of its 231 windows with
   no violation; whether each window with an ECO cell was drawn was not checked. The top was
-  drawn once, 396 of its 1,980 windows. The SRAM is an abstract with its pins only, its
-  timing view is typical only, and power comes from a simulation without cell delays.
+  drawn once, 396 of its 1,980 windows.
 
 ## Release 1.0
 
