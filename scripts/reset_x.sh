@@ -7,7 +7,8 @@ case ${1:-} in
 scripts/reset_x.sh [CASE] [OUT_DIR]
 
 Four-state simulation of the cluster RTL through reset, with both resets released together
-and each one first. CASE is a file of extra plusargs for the testbench, one a line. They come
+and each one first. Handshake outputs must be 0 in reset and known after it, and, from a
+settle time after both releases with no traffic given, at their idle levels. CASE is a file of extra plusargs for the testbench, one a line. They come
 first, so they win over the release times of each run. OUT_DIR holds the logs
 (build/checks/reset_x). SIM4 names the simulator's wrapper (tools/sim4.sh), and RTL_DIR the
 RTL (rtl).
@@ -54,9 +55,9 @@ for order in "${orders[@]}"; do
   "$sim4" --timescale 1ps/1ps -f "$out/files.f" --top reset_x_tb "${args[@]}" $times > "$log" 2>&1
   status=$?
   echo "$name:"
-  grep -E '^(start|in reset|released|first fault)' "$log" | sed 's/^/  /'
-  checks=$((checks + $(awk '/^in reset:/ {n += $3} /^released:/ {n += $2} END {print n + 0}' "$log")))
-  faults=$((faults + $(awk '/^in reset:/ {n += $6} /^released:/ {n += $4} END {print n + 0}' "$log")))
+  grep -E '^(start|in reset|released|idle|first fault|first idle fault)' "$log" | sed 's/^/  /'
+  checks=$((checks + $(awk '/^in reset:/ {n += $3} /^released:/ {n += $2} /^idle:/ {n += $2} END {print n + 0}' "$log")))
+  faults=$((faults + $(awk '/^in reset:/ {n += $6} /^released:/ {n += $4} /^idle:/ {n += $10} END {print n + 0}' "$log")))
   if [ "$status" -eq 0 ] && grep -q '^PASS reset X check' "$log"; then
     passed=$((passed + 1))
   else

@@ -83,6 +83,7 @@ module reset_x_tb;
     void'($value$plusargs("core_release_ns=%d", core_release_ns));
     void'($value$plusargs("ring_release_ns=%d", ring_release_ns));
     void'($value$plusargs("check_cycles=%d", check_cycles));
+    void'($value$plusargs("settle_cycles=%d", settle_cycles));
     fork
       #(longint'(core_release_ns) * 1000) core_rst_n = 1'b1;
       #(longint'(ring_release_ns) * 1000) ring_rst_n = 1'b1;
@@ -101,6 +102,11 @@ module reset_x_tb;
   // CHECKS
   // Sampled on every falling edge of core_clk, away from both clocks' rising edges. A domain
   // in reset must hold its handshake outputs at 0, a released one must drive them known.
+  // From settle_cycles after both releases, with no command, beat or ring word given, the core
+  // outputs must also stay at their idle levels: cmd_ready high (credits free, no step in
+  // flight), fill_ready low (no partition armed), wb_valid and sts_valid low. A known but
+  // wrong level counts there, so an unknown input that the simulator's case and if statements
+  // turn into a known branch still fails the run when it changes what the cluster does.
   logic [7:0] fill_ready;
   logic [7:0] wb_valid;
   logic [3:0] core_handshake;
@@ -114,7 +120,11 @@ module reset_x_tb;
   int    run_checks = 0;
   int    run_unknown = 0;
   int    cycles_after = 0;
+  int    settle_cycles = 200;
+  int    idle_checks = 0;
+  int    idle_faults = 0;
   string first_fault = "";
+  string first_idle_fault = "";
 
   function automatic int unknown_bits(input logic [71:0] bits);
     int count;
@@ -159,20 +169,38 @@ module reset_x_tb;
     if (core_rst_n && ring_rst_n) begin
       cycles_after++;
     end
+    if (cycles_after > settle_cycles) begin
+      int wrong;
+      wrong = int'(cmd_ready !== 1'b1) + int'(sts_valid !== 1'b0);
+      foreach (fill_ready[i]) begin
+        wrong += int'(fill_ready[i] !== 1'b0) + int'(wb_valid[i] !== 1'b0);
+      end
+      idle_checks += 18;
+      idle_faults += wrong;
+      if ((wrong != 0) && (first_idle_fault == "")) begin
+        first_idle_fault = $sformatf("at %0t ps: fill_ready %b wb_valid %b cmd_ready %b sts_valid %b",
+                                     $time, fill_ready, wb_valid, cmd_ready, sts_valid);
+      end
+    end
     if (cycles_after == check_cycles) begin
       $display("start from X, core reset released at %0d ns, ring reset at %0d ns (shortest legal hold 80 ns), input left X: %s",
                core_release_ns, ring_release_ns, (x_input == "") ? "none" : x_input);
       $display("in reset: %0d handshake checks, %0d not 0", reset_checks, reset_faults);
       $display("released: %0d checks, %0d unknown, %0d core_clk cycles after both releases",
                run_checks, run_unknown, cycles_after);
+      $display("idle: %0d checks from %0d cycles after both releases, %0d not at the idle level",
+               idle_checks, settle_cycles, idle_faults);
       if (first_fault != "") begin
         $display("first fault %s", first_fault);
       end
-      if ((reset_faults == 0) && (run_unknown == 0)) begin
-        $display("PASS reset X check: %0d checks, 0 faults", reset_checks + run_checks);
+      if (first_idle_fault != "") begin
+        $display("first idle fault %s", first_idle_fault);
+      end
+      if ((reset_faults == 0) && (run_unknown == 0) && (idle_faults == 0) && (idle_checks > 0)) begin
+        $display("PASS reset X check: %0d checks, 0 faults", reset_checks + run_checks + idle_checks);
       end else begin
-        $display("FAIL reset X check: %0d faults in reset, %0d unknown bits after release",
-                 reset_faults, run_unknown);
+        $display("FAIL reset X check: %0d faults in reset, %0d unknown bits after release, %0d idle checks with %0d off the idle level",
+                 reset_faults, run_unknown, idle_checks, idle_faults);
       end
       $finish;
     end
