@@ -55,7 +55,7 @@ SPEED_CLUSTER_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(SPEED_SOURCES)/rtl \
 	CLUSTER_BUILD=$(SPEED_CLUSTER) CLUSTER_SDC=constraints/opu_cluster_1ghz.sdc \
 	CLUSTER_PARTITION_BUILD=$(SPEED_PARTITION) CLUSTER_FLOORPLAN_HOOKS=flow/cluster/regions_spine.tcl \
 	CLUSTER_PLACE_HOOKS=flow/cluster/spares.tcl \
-	CLUSTER_CTS_HOOKS="flow/cluster/port_branches.tcl flow/cluster/scan_tails.tcl flow/cluster/spare_clocks.tcl" \
+	CLUSTER_CTS_HOOKS="flow/cluster/port_branches.tcl flow/cluster/scan_tails.tcl" \
 	CLUSTER_DETAIL_ROUTE_HOOKS="$(SPEED_ECO_HOOKS)"
 
 SPEED_ECO_HOOKS := flow/cluster/eco_clock_scan.tcl flow/cluster/eco_clock.tcl flow/cluster/eco_scan_ff.tcl flow/cluster/eco_scan_ss.tcl flow/cluster/eco_hold.tcl

@@ -2,15 +2,25 @@ source flow/common/platform.tcl
 set out $::env(CLUSTER_OUT)
 
 # CLOCK SPREAD ON THE ROUTED TOP
-# The fill slices' part_valid flops hang alone on branches that the tree stage balances 55 ps
-# ahead of the mean for the fill inputs' hold, on estimated wires. Routed, two of them came 12
-# and 18 ps ahead of their slices' own port registers, and were the earliest core_clk sinks of
-# the cluster (333.7 ps at SS, against 445.4 ps at the latest). This session times the routed
-# top at SS on extracted wires, takes the partitions' flops from their view (clock pin arrival
-# plus the view's clock tree paths), and plans delay buffers between a valid flop and its
-# branch while the flop stands more than skew_aim before the latest sink. A buffer is tried in
-# this session and timed, and is kept in the plan only while the flop's setup at SS keeps
-# setup_floor. The plan goes to the ECO stage, which makes the edits on the routed database.
+# Routed, core_clk reached the cluster's flops from 333.7 to 445.4 ps at SS, over the clock
+# tree check's skew limit of 100 ps, from two causes at the top:
+# - The spare flops by the fill and write-back slices stand among registers that are all
+#   behind clock gates, so the tree builder gave them leaves of their own at the ends of the
+#   strip trees, the latest sinks of all (up to 445.4 ps).
+# - The fill slices' part_valid flops hang alone on branches that the tree stage balances 55 ps
+#   ahead of the mean for the fill inputs' hold, on estimated wires. Routed, those of slices 4
+#   and 5 came 18 and 12 ps ahead of their slices' own port registers, the earliest sinks.
+# This session times the routed top at SS on extracted wires, with the partitions' flops taken
+# from their view (clock pin arrival plus the view's clock tree paths), and plans two edits for
+# the ECO stage that follows:
+# - A leaf that drives only spare flops goes, with any buffer left without load, and its flops
+#   hang on the net above it whose driver's arrival lies nearest the mean of the top's other
+#   core_clk flops. Taps, trunk and branch buffers (dont_touch) are never taken, and a clock
+#   gate ends the walk, so a spare flop stays free-running and on its own strip's tree.
+# - A valid flop more than skew_aim before the latest sink gets delay buffers between it and
+#   its branch, each tried and timed here, and kept while the flop's setup keeps setup_floor.
+# The edits are made in this session too, so that the second sees the first, and the session
+# is not saved.
 set skew_aim 90.0
 set setup_floor 30.0
 set delay_cell BUFx2_ASAP7_75t_L
@@ -51,27 +61,124 @@ proc late_arrival {pin} {
     return $arrival
 }
 
+# Earliest and latest core_clk sink of the flat cluster, and the mean of the top's flops other
+# than spares.
 proc spread {} {
     set arrivals {}
+    set others {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
         if {[string match ICG* $master] || $master eq "opu_partition"} continue
-        lappend arrivals [late_arrival $pin]
+        set arrival [late_arrival $pin]
+        lappend arrivals $arrival
+        if {![string match spare_* [get_full_name $cell]]} {
+            lappend others $arrival
+        }
     }
     foreach pin [get_pins u_part*/core_clk] {
         set arrival [late_arrival $pin]
         lappend arrivals [expr {$arrival + $::view_earliest}] [expr {$arrival + $::view_latest}]
     }
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
 }
 
-lassign [spread] earliest latest
-set floor [expr {$latest - $skew_aim}]
-puts [format "ECO clock scan: core_clk sinks at SS from %.1f to %.1f ps (spread %.1f ps), floor %.1f ps" \
-    $earliest $latest [expr {$latest - $earliest}] $floor]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
 
-# TRIALS
+proc sinks_of {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+lassign [spread] earliest latest target
+puts [format "ECO clock scan: core_clk sinks at SS from %.1f to %.1f ps (spread %.1f ps), top flops other than spares at a mean of %.1f ps" \
+    $earliest $latest [expr {$latest - $earliest}] $target]
 set plan [open $out/reports/eco_clock_plan.tsv w]
+
+# SPARE FLOPS
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match spare_g*_flop [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set lonely 1
+    foreach sink [sinks_of $net] {
+        if {![string match spare_g*_flop [[$sink getInst] getName]]} {
+            set lonely 0
+        }
+    }
+    if {$lonely && [lsearch -exact $leaves $net] < 0} {
+        lappend leaves $net
+    }
+}
+foreach leaf [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves] {
+    set flops [lmap sink [sinks_of $leaf] {$sink getInst}]
+    set names [lmap flop $flops {$flop getName}]
+    set before [late_arrival [get_pins [lindex $names 0]/CLK]]
+    set best $leaf
+    set best_gap [expr {abs($before - $target)}]
+    set net $leaf
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set buffer [$driver getInst]
+        if {[$buffer isDoNotTouch] || ![string match BUF* [[$buffer getMaster] getName]]} break
+        set net [[$buffer findITerm A] getNet]
+        set upper [driver_of $net]
+        if {$upper eq "" || [[$upper getInst] isDoNotTouch]} break
+        set arrival [late_arrival [sta_pin $upper]]
+        if {abs($arrival - $target) < $best_gap} {
+            set best $net
+            set best_gap [expr {abs($arrival - $target)}]
+        }
+    }
+    if {$best eq $leaf} {
+        puts [format "%s: kept on %s at %.1f ps" [join $names " "] [$leaf getName] $before]
+        continue
+    }
+    # The edit, as the ECO stage makes it.
+    foreach flop $flops {
+        set pin [$flop findITerm CLK]
+        $pin disconnect
+        $pin connect $best
+    }
+    set net $leaf
+    while {[llength [sinks_of $net]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    set after [late_arrival [get_pins [lindex $names 0]/CLK]]
+    puts $plan [format "spare\t%s\t%s\t%.1f\t%.1f\t%.1f" [join $names ,] [$best getName] $before $after $target]
+    puts [format "%s: %.1f ps, to the net %s, %.1f ps after it (mean %.1f ps)" [join $names " "] $before \
+        [$best getName] $after $target]
+}
+
+# VALID FLOPS
+lassign [spread] earliest latest target
+set floor [expr {$latest - $skew_aim}]
+puts [format "ECO clock scan: with the spares moved, sinks from %.1f to %.1f ps (spread %.1f ps), floor %.1f ps" \
+    $earliest $latest [expr {$latest - $earliest}] $floor]
 for {set strip 0} {$strip < 8} {incr strip} {
     set flop [$block findInst "u_fill_slice$strip.part_valid\$_SDFF_PP0_"]
     if {$flop eq "NULL"} {
@@ -83,8 +190,6 @@ for {set strip 0} {$strip < 8} {incr strip} {
     set arrival $before
     set count 0
     while {$arrival < $floor && $count < $max_buffers} {
-        set paths [find_timing_paths -path_delay max -from $clock_pin]
-        set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
         set pin [$flop findITerm CLK]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] eco_clock_trial_$strip$count]
         set trial_net [odb::dbNet_create $block eco_clock_trial_${strip}${count}_net]
@@ -97,15 +202,22 @@ for {set strip 0} {$strip < 8} {incr strip} {
         $buffer setPlacementStatus PLACED
         set delayed [late_arrival $clock_pin]
         set paths [find_timing_paths -path_delay max -from $clock_pin]
-        set room_after [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-        if {$room_after < $setup_floor} {
-            puts [format "%s: a buffer would leave setup %.1f ps, under %.1f ps; stopped" $name $room_after $setup_floor]
+        set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+        if {$room < $setup_floor} {
+            puts [format "%s: a buffer would leave setup %.1f ps, under %.1f ps; stopped" $name $room $setup_floor]
+            $pin disconnect
+            $pin connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $trial_net
             break
         }
         incr count
         set arrival $delayed
     }
-    puts $plan [format "%s\t%d\t%.1f\t%.1f\t%.1f" $name $count $before $arrival $floor]
+    puts $plan [format "valid\t%s\t%d\t%.1f\t%.1f\t%.1f" $name $count $before $arrival $floor]
     puts [format "%s: %.1f ps, %d buffers, %.1f ps after them (floor %.1f ps)" $name $before $count $arrival $floor]
 }
 close $plan
+lassign [spread] earliest latest target
+puts [format "ECO clock scan: planned sinks from %.1f to %.1f ps at SS (spread %.1f ps)" \
+    $earliest $latest [expr {$latest - $earliest}]]
