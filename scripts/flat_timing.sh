@@ -11,6 +11,7 @@ partition_lib=build/opu_partition/views/opu_partition_SS.lib
 func_sdc=constraints/opu_cluster.sdc
 shift_sdc=constraints/opu_cluster_shift.sdc
 propagated=1
+stock_icg=0
 report=""
 out=build/levels/flat_timing
 while [ $# -gt 0 ]; do
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
     --func-sdc) func_sdc=$2; shift ;;
     --shift-sdc) shift_sdc=$2; shift ;;
     --ideal) propagated=0 ;;
+    --stock-icg) stock_icg=1 ;;
     --report) report=$2; shift ;;
     --out) out=$2; shift ;;
     -h|--help)
@@ -36,11 +38,14 @@ at SS and FF.
   --func-sdc SDC          func constraints ($func_sdc)
   --shift-sdc SDC         shift constraints ($shift_sdc)
   --ideal                 ideal clocks, for a layout without its clock tree
+  --stock-icg             read the clock gates' arcs as shipped, whose condition leaves the
+                          registers behind them unclocked in shift (the bad case)
   --report TCL            run TCL in func at SS and then FF in place of the check
   --out DIR               figures and logs ($out)
 
 A SPEF path may hold CORNER, which becomes SS or FF. A level given as a DEF gets its
-parasitics from the DEF where its SPEF is missing.
+parasitics from the DEF where its SPEF is missing. A session with an unconstrained endpoint
+fails the check.
 EOF
       exit 0 ;;
     *) echo "unknown option $1, see --help"; exit 2 ;;
@@ -90,7 +95,7 @@ if [ -n "$report" ]; then
   for corner in SS FF; do
     log=$out/report_$corner.log
     FLAT_MODE=func FLAT_CORNER=$corner FLAT_SDC=$func_sdc FLAT_PROPAGATED=$propagated \
-      FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
+      FLAT_LIB_DIR=$out/liberty FLAT_STOCK_ICG=$stock_icg FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
       FLAT_TOP_SPEF=${spef[top,$corner]} FLAT_PARTITION_SPEF=${spef[partition,$corner]} \
       $timer "$report" > "$log" 2>&1 || true
     if ! grep -q '^PORT GROUPS DONE' "$log"; then
@@ -114,7 +119,7 @@ for mode in func shift; do
   [ $mode = shift ] && sdc=$shift_sdc
   for corner in SS FF; do
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_PROPAGATED=$propagated \
-      FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
+      FLAT_LIB_DIR=$out/liberty FLAT_STOCK_ICG=$stock_icg FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
       FLAT_TOP_SPEF=${spef[top,$corner]} FLAT_PARTITION_SPEF=${spef[partition,$corner]} \
       $timer scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1 &
     runs+=("$!:${mode}_$corner")
@@ -137,6 +142,8 @@ for run in {func,shift}_{SS,FF}; do
 done
 grep -h '^FIGURE' "$out"/{func,shift}_{SS,FF}.log | sed 's/^FIGURE //' | tee "$out/figures.txt"
 awk '
+  $11 != "unconstrained" || $12 !~ /^[0-9]+$/ { unread = unread " " $1 "_" $2 }
+  $12 + 0 > 0 { open = open " " $1 "_" $2 " (" $12 ")" }
   $2 == "SS" { check("setup", $2, $4, $1); check("hold", $2, $6, $1) }
   $2 == "FF" { check("hold", $2, $6, $1) }
   function check(kind, corner, slack, mode) {
@@ -144,8 +151,11 @@ awk '
     if (!(kind in worst) || slack + 0 < worst[kind] + 0) { worst[kind] = slack; where[kind] = mode " " corner }
   }
   END {
-    verdict = (worst["setup"] < 0 || worst["hold"] < 0) ? "FAIL" : "PASS"
-    printf "%s flat timing: worst setup %s ps (%s), worst hold %s ps (%s)\n", verdict,
+    verdict = (worst["setup"] < 0 || worst["hold"] < 0 || open != "" || unread != "") ? "FAIL" : "PASS"
+    printf "%s flat timing: worst setup %s ps (%s), worst hold %s ps (%s)", verdict,
       worst["setup"], where["setup"], worst["hold"], where["hold"]
+    if (open != "") printf ", unconstrained endpoints in%s", open
+    if (unread != "") printf ", endpoint count not read in%s", unread
+    printf "\n"
     exit verdict == "FAIL"
   }' "$out/figures.txt" | tee "$out/verdict.txt"

@@ -41,6 +41,12 @@ flat-timing-bad:
 		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc $(LEVELS_SHIFT_SDC) \
 		--out $(LEVELS_BUILD)/flat_timing_bad; then \
 		echo "the flat timing check passed 600 ps of uncertainty"; exit 1; fi
+	@mkdir -p $(LEVELS_BUILD)
+	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) --stock-icg \
+		--func-sdc $(LEVELS_FUNC_SDC) --shift-sdc $(LEVELS_SHIFT_SDC) \
+		--out $(LEVELS_BUILD)/flat_timing_stock_icg > $(LEVELS_BUILD)/flat_timing_stock_icg.log 2>&1; then \
+		echo "the flat timing check passed with the registers behind clock gates unclocked in shift"; exit 1; fi
+	@grep 'unconstrained endpoints in shift' $(LEVELS_BUILD)/flat_timing_stock_icg.log
 
 # PORT GROUPS
 # Flat slack and port arrival of each port group in func, beside the timing views' table.
