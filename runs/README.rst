@@ -199,6 +199,17 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 router violations
      - 411 delay cells and 9 SLVT swaps by the routed ECO
+   * - ``s03-clock-spread-2.0``
+     - top
+     - spare flops moved up their strip trees and two fill valid flops delayed by a scripted
+       clock ECO on the routed top; clock skew at SS 82.8 ps; flat timing now times shift
+       through the clock gates
+     - +12.3 (sign-off timing probe)
+     - 0
+     - +5.3 (sign-off timing probe)
+     - 0
+     - 0 router violations
+     - 12 clock buffers out, 2 in; 378 delay cells and 9 SLVT swaps by the hold ECO
    * - ``r05-release-2.0``
      - both
      - make signoff from a clean checkout (1.1 signed off again; 2.0 by hand after a stop),
