@@ -911,7 +911,11 @@ A start-up sequence that meets these rules is:
 The four-state reset check releases both resets together at 80 ns, then each one 80 ns
 before the other. It finds every handshake output at 0 while its domain is in reset, and no
 unknown bit on the handshake outputs or ``scan_out`` after the releases (run
-``r03-release-1.0``: 3 of 3 runs, 849,940 checks, 0 faults).
+``r03-release-1.0``: 3 of 3 runs, 849,940 checks, 0 faults). From run
+``s03-clock-spread-2.0`` it also requires the core outputs' idle levels from 200 core cycles
+after both releases, with no traffic given: ``cmd_ready`` high, ``fill{p}_ready``,
+``wb{p}_valid`` and ``sts_valid`` low (1.0 and 2.0 RTL: 3 of 3 runs, 1,001,140 checks,
+0 faults).
 
 Power and IR drop
 -----------------
@@ -1086,6 +1090,12 @@ These checks were sampled or not run in full:
 * The kit has no antenna rules, so the antenna check does not apply.
 * The sign-off IR check of the top used the committed feed point table, which does not match
   this run's floorplan (see Bumps and the die's M9 grid).
+* The flat timing run of ``r03-release-1.0`` and ``r04-release-1.1`` timed mode ``shift``
+  only in part: OpenSTA passes no clock edge through the ASAP7 clock gate's conditional arc
+  once ``scan_en`` holds its SE at 1, so every register behind a clock gate was untimed in
+  ``shift`` (65,291 endpoints), unseen by the check. From run ``s03-clock-spread-2.0`` the
+  check reads the gates' arcs without their condition and fails on any unconstrained
+  endpoint; on the layouts of 1.0 and 1.1 it then gave the same worst figures as above.
 
 The other notes of the sign-off reports of ``r03-release-1.0`` are these.
 
