@@ -14,19 +14,19 @@ opu_cluster,synth_cells,17655
 opu_cluster,timed_endpoints,31685
 opu_cluster,wire_length_um,192738
 opu_cluster-1ghz,bench_lane_row_cycles,1024
-opu_cluster-1ghz,cell_area_um2,4156.61
+opu_cluster-1ghz,cell_area_um2,4152.79
 opu_cluster-1ghz,core_area_um2,195300
 opu_cluster-1ghz,die_area_um2,195537
 opu_cluster-1ghz,excepted_endpoints,634
 opu_cluster-1ghz,exceptions,18
-opu_cluster-1ghz,hold_slack_ns,0.00711
+opu_cluster-1ghz,hold_slack_ns,0.005267
 opu_cluster-1ghz,max_delays_ns,1
 opu_cluster-1ghz,period_ns,1
-opu_cluster-1ghz,power_mw,134.591
-opu_cluster-1ghz,setup_slack_ns,0.012064
+opu_cluster-1ghz,power_mw,134.523
+opu_cluster-1ghz,setup_slack_ns,0.012296
 opu_cluster-1ghz,synth_cells,17585
 opu_cluster-1ghz,timed_endpoints,31685
-opu_cluster-1ghz,wire_length_um,218519
+opu_cluster-1ghz,wire_length_um,218403
 opu_cluster-eco,bench_lane_row_cycles,1024
 opu_cluster-eco,cell_area_um2,3652.86
 opu_cluster-eco,core_area_um2,195300
