@@ -276,7 +276,7 @@ Release 2.0 change
 The plan of the 1.0 GHz speed grade was reviewed before it was built, with the released 1.1
 design and its figures worked through the shorter period. The review gave five findings and
 a minor point. The layout and sign-off figures of the runs named below come from the record
-runs of ``r05-release-2.0``.
+runs of ``r06-release-2.0``.
 
 .. list-table::
    :header-rows: 1

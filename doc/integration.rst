@@ -14,8 +14,9 @@ Every measured figure in these notes comes from the release run ``r03-release-1.
 built both levels from a clean clone and ran sign-off and the project's own checks on them,
 except the ECO and scan figures of release 1.1, which come from run ``e01-eco-1.1``. A figure
 that names run ``r03-release-1.0`` is that of release 1.0. The layout and sign-off figures of
-release 2.0 come from the record runs of run ``r05-release-2.0`` (the release bars were not
-all applied in that run; see its record).
+release 2.0 come from the record runs of run ``r06-release-2.0``, one uninterrupted
+``make signoff`` from a clean checkout, whose release runs applied the release bars to the
+same layouts.
 
 Release 1.1
 -----------
@@ -72,8 +73,8 @@ Power
 
 Dynamic power rises with the clock, and the SLVT cells add leakage. The status queue's clock
 now runs in every cycle in which a record waits, which adds a little more. The power figures
-of 2.0, from the sign-off power of the record runs of ``r05-release-2.0`` on the activity of
-``test=workload`` at TT, are 16.14 mW a partition (1.1: 13.98 mW) and 134.6 mW for the
+of 2.0, from the sign-off power of the record runs of ``r06-release-2.0`` on the activity of
+``test=workload`` at TT, are 16.14 mW a partition (1.1: 13.98 mW) and 134.5 mW for the
 cluster (1.1: 115.8 mW), with the SRAMs at their Liberty energy, an estimate. The figures
 under Power and IR drop are those of release 1.0 at 850 MHz. The partition's grid has two
 more M5 pairs in 2.0 (Tupira-OPU specification, section Power grid), and the IR shares are

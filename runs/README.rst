@@ -221,3 +221,14 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows)
      - 26,160 and 17,585 cells by synthesis; 31,327 and 30,308 placed
+   * - ``r06-release-2.0``
+     - both
+     - one uninterrupted make signoff from a clean checkout (1.1 with its record check, then
+       2.0 with --record, every own check of both, hand-offs), then signoff --release on
+       both 2.0 levels; SIGNOFF PASS at every run
+     - +27.5 partition, +12.3 top (sign-off)
+     - 0
+     - +8.4 partition, +5.3 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows)
+     - 26,160 and 17,585 cells by synthesis; 31,327 and 30,265 placed

@@ -21,30 +21,25 @@ The project has two products, both built by make from this repository:
 
 ![Routed 2.0 cluster](runs/images/cluster_route_2.0.png)
 
-State from run `r05-release-2.0` (layouts built from a clean clone of d8db435, signed off at
-commits cbe0f60 to 4afdf0a, which changed no layout input):
+State from run `r06-release-2.0` (layouts built from a clean clone of b667f18; record of the
+2.0 top committed in 6149ef6, which changed no layout input; release runs at 6149ef6):
 
-- From a clean clone of commit d8db435 with an empty build folder, `make -j2 signoff
-  SIGNOFF_JOBS=10 SIGNOFF_FLAGS_2.0=--record` built 1.0, the 1.1 ECO and 2.0 at both levels,
-  and signed off 1.1 again: SIGNOFF PASS at `opu_partition-eco` (30 checks) and
-  `opu_cluster-eco` (31 checks), with 1.1's record check held to its own release figures.
-  It then stopped in `eco-own-checks`, at a syntax error of the flat IR script. Commit
-  cbe0f60 fixed the script; the clone was moved to it (no layout input changed, and no
-  stage ran again), and `make eco-own-checks` and `make signoff-1ghz SIGNOFF_JOBS=12
-  SIGNOFF_FLAGS_2.0=--record` ran in the same clone.
+- From a clean clone of commit b667f18 with an empty build folder, one call of `make -j2
+  signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS_2.0=--record` ended with status 0 after 160 minutes.
+  It built 1.0, the 1.1 ECO and 2.0 at both levels, signed off 1.1 (SIGNOFF PASS at
+  `opu_partition-eco`, 30 checks, and `opu_cluster-eco`, 31 checks, each held to 1.1's own
+  record, 16 of 16), ran every own check of 1.1, signed off both 2.0 levels with `--record`,
+  ran every own check of 2.0, and gathered both hand-offs.
 - 2.0 partition (`opu_partition-1ghz`): record run SIGNOFF PASS, 28 checks; release run
-  (`--release`, at commit 55cb793 with the record committed) SIGNOFF PASS, 29 checks, record
-  16 of 16.
-- 2.0 top (`opu_cluster-1ghz`): record run SIGNOFF PASS, 29 checks; release run (at commit
-  4afdf0a, both records committed) SIGNOFF PASS, 30 checks, record 16 of 16.
-- Own checks on the 2.0 RTL and layouts (`make -i speed-own-checks`, each line read): all
-  pass but two. The clock tree's `core_clk` skew at SS is 111.7 ps, over the 100 ps limit,
-  and the four-state reset check does not refuse its bad case `unknown_input` on the 2.0
-  RTL. Every other bad case is refused.
-- **Not closed:** the clock skew target at SS and the reset check's bad case (below), and
-  one uninterrupted `make signoff` from a clean checkout. Release 2.0 is signed off by the
-  sign-off command at both levels, but it is not tagged as a release while these stay open;
-  see What is open.
+  (`--release`) SIGNOFF PASS, 29 checks, record 16 of 16.
+- 2.0 top (`opu_cluster-1ghz`): record run SIGNOFF PASS, 29 checks; release run
+  (`--release`) SIGNOFF PASS, 30 checks, record 16 of 16.
+- Own checks on the 2.0 RTL and layouts: all pass, and every bad case is refused, the
+  reset check's `unknown_input` included. The clock skew over all `core_clk` flops is
+  82.8 ps at SS (limit 100 ps) after the clock ECO of run `s03`.
+- Release 2.0 is signed off by the sign-off command at both levels. What stays open is listed
+  under What is open: among it, top hold (+5.3 ps) under its aim of +5.8 ps, and the
+  partition's (+8.4 ps) under +10 ps.
 
 What 2.0 changes against 1.1:
 
@@ -67,35 +62,39 @@ What 2.0 changes against 1.1:
   [spare cells, top](runs/images/spares_cluster_2.0.png).
 - Top closure. Write-back slices more than 25 ps late get their own clock branch, the valid
   and taken flops a branch delayed to the mean, and a scripted ECO on the routed top, timed
-  one corner a session, put 411 delay cells and 9 SLVT swaps in (`s02`).
+  one corner a session, put delay cells and SLVT swaps in (`s02`). A scripted clock ECO on
+  the routed top, ahead of the hold ECO, moves spare flops that sat alone on late strip
+  leaves up their tree and delays the two earliest fill valid flops, which took the skew at
+  SS from 111.7 to 82.8 ps; the hold ECO then put 378 delay cells and 9 SLVT swaps in
+  (`s03`).
 
 ### Targets of release 2.0
 
 | Target | Limit | Measured (2.0) | 1.1 | Run |
 | --- | --- | --- | --- | --- |
-| `core_clk` period | <= 1.000 ns | 1.000 ns | 1.176 ns | sign-off goals, `r05` |
-| Setup at SS, partition, both modes | >= 0 | +27.5 ps | +84.9 ps | `r05` record |
-| Hold, partition, every corner | >= 0 (aim +10) | +8.4 ps at FF | +10.3 ps | `r05` record |
-| Setup at SS, top (partitions by their views) | >= 0 | +12.1 ps | +67.5 ps | `r05` record |
-| Hold, top, every corner | >= 0 (aim +5.8) | +7.1 ps at FF | +5.8 ps | `r05` record |
-| Top port registers from the mean | <= 50 ps (5% of the period) | 46.6 ps at SS | 41.3 ps (bound 58.8) | sign-off clocks, `r05` |
-| Flat timing, both levels, both modes, SS and FF | >= 0 | setup +4.8 ps (func SS), hold +3.3 ps (func FF), +2.5 ps (shift FF) | setup +42.2, hold +8.6 ps | `make speed-own-checks`, `r05` |
-| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 445.4 / 362.3 / 319.0 ps, `ring_clk` 249.5 / 197.0 / 169.8 ps | 414.4 / 332.1 / 288.6 ps | `make speed-own-checks`, `r05` |
-| Clock skew, all `core_clk` flops, SS / TT / FF | <= 100 ps | **111.7 ps at SS: missed**; 96.0 / 89.8 ps at TT / FF, over 59,639 sinks (`ring_clk` 24.7 / 18.4 / 16.9 ps) | 75.5 / 57.4 / 51.4 ps | `make speed-own-checks`, `r05` |
-| SLVT share, partition / top / cluster | <= 32% | 9.7 / 4.4 / 9.1% | 3.0 / 2.3 / 3.0% | `make speed-own-checks`, `r05` |
-| Partition utilization | 49 to 57% | 54.1%; cell area 5,146 um2 against 4,972 (+3.5%), from synthesis at 1.0 ns (26,160 cells against 25,623), more repair buffers and the 297 spare cells (31,327 placed against 29,402) | 53.2% | `make speed-own-checks`, `r05` |
-| Partition die area | <= 20,673 um2 | 20,672 um2 | 20,672 um2 | sign-off goals, `r05` |
-| Plain channels | <= 12 um | 10.1 um | 10.1 um | `make speed-own-checks`, `r05` |
-| Static IR, partition share at 1.0 x | <= 0.8% | 0.60% (VSS) | 0.66% | sign-off ir, `r05` |
-| Static IR, top share at 1.0 x | <= 1.6% | 0.57% (VSS) | 0.54% | sign-off ir, `r05` |
-| Static IR, flat, 1.25 x peak, SRAM floor 2.35 mW | <= 3% per rail | VDD 1.28%, VSS 1.45%; SRAMs 29.1% of 134.6 mW | VDD 1.60%, VSS 1.30% | `make speed-own-checks`, `r05` |
-| Lane latency, SRAM read to last beat | <= 36 cycles | 31 | 31 | `make lane-latency` on the 2.0 RTL, `r05` |
-| Four-state reset | no X after release | 3 of 3 runs, 849,940 checks, 0 faults (its bad case `unknown_input` is not caught on 2.0) | 0 faults | `make reset-x`, `r05` |
-| Scan shift, every chain of both levels | no error | partition 8 of 8 chains, 7,038 flops; cluster 72 of 72 chains, 61,970 flops (spare flops off the chains) | 72 of 72, 61,970 flops | `make scan-shift-cluster`, `r05` |
-| Throughput, `lane_row_cycles` | 1,024 | 1,024 | 1,024 | sign-off bench, `r05` |
-| Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows) | 0 and 0 | `r05` record |
-| Spare cells | about 1% of instances | 297 a partition (27 groups), 242 in the top (22 groups) | none | hand-off list, `r05` |
-| Peak power, cluster, at TT | | 134.6 mW (16.14 mW a partition) | 115.8 mW | sign-off power, `r05` |
+| `core_clk` period | <= 1.000 ns | 1.000 ns | 1.176 ns | sign-off goals, `r06` |
+| Setup at SS, partition, both modes | >= 0 | +27.5 ps | +84.9 ps | `r06` record |
+| Hold, partition, every corner | >= 0 (aim +10) | +8.4 ps at FF (aim not reached) | +10.3 ps | `r06` record |
+| Setup at SS, top (partitions by their views) | >= 0 | +12.3 ps | +67.5 ps | `r06` record |
+| Hold, top, every corner | >= 0 (aim +5.8) | +5.3 ps at FF (aim not reached) | +5.8 ps | `r06` record |
+| Top port registers from the mean | <= 50 ps (5% of the period) | 42.1 ps at SS | 41.3 ps (bound 58.8) | sign-off clocks, `r06` |
+| Flat timing, both levels, both modes, SS and FF | >= 0, every endpoint timed | setup +5.3 ps (func SS), hold +2.8 ps (func FF and shift FF), 0 unconstrained | setup +42.2, hold +8.6 ps | `make speed-own-checks`, `r06` |
+| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 428.9 / 350.5 / 310.2 ps, `ring_clk` 249.5 / 197.0 / 169.8 ps | 414.4 / 332.1 / 288.6 ps | `make speed-own-checks`, `r06` |
+| Clock skew, all `core_clk` flops, SS / TT / FF | <= 100 ps | 82.8 / 78.1 / 79.5 ps over 59,639 sinks (`ring_clk` 24.7 / 18.4 / 16.9 ps) | 75.5 / 57.4 / 51.4 ps | `make speed-own-checks`, `r06` |
+| SLVT share, partition / top / cluster | <= 32% | 9.7 / 4.4 / 9.1% | 3.0 / 2.3 / 3.0% | `make speed-own-checks`, `r06` |
+| Partition utilization | 49 to 57% | 54.1%; cell area 5,146 um2 against 4,972 (+3.5%), from synthesis at 1.0 ns (26,160 cells against 25,623), more repair buffers and the 297 spare cells (31,327 placed against 29,402) | 53.2% | `make speed-own-checks`, `r06` |
+| Partition die area | <= 20,673 um2 | 20,672 um2 | 20,672 um2 | sign-off goals, `r06` |
+| Plain channels | <= 12 um | 10.1 um | 10.1 um | `make speed-own-checks`, `r06` |
+| Static IR, partition share at 1.0 x | <= 0.8% | 0.60% (VSS) | 0.66% | sign-off ir, `r06` |
+| Static IR, top share at 1.0 x | <= 1.6% | 0.57% (VSS) | 0.54% | sign-off ir, `r06` |
+| Static IR, flat, 1.25 x peak, SRAM floor 2.35 mW | <= 3% per rail | VDD 1.28%, VSS 1.45%; SRAMs 29.1% of 134.5 mW | VDD 1.60%, VSS 1.30% | `make speed-own-checks`, `r06` |
+| Lane latency, SRAM read to last beat | <= 36 cycles | 31 | 31 | `make lane-latency` on the 2.0 RTL, `r06` |
+| Four-state reset | no X after release, idle levels held | 3 of 3 runs, 1,001,140 checks, 0 faults; bad cases `early` and `unknown_input` refused | 0 faults | `make reset-x`, `r06` |
+| Scan shift, every chain of both levels | no error | partition 8 of 8 chains, 7,038 flops; cluster 72 of 72 chains, 61,970 flops (spare flops off the chains) | 72 of 72, 61,970 flops | `make scan-shift-cluster`, `r06` |
+| Throughput, `lane_row_cycles` | 1,024 | 1,024 | 1,024 | sign-off bench, `r06` |
+| Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows) | 0 and 0 | `r06` record |
+| Spare cells | about 1% of instances | 297 a partition (27 groups), 242 in the top (22 groups) | none | hand-off list, `r06` |
+| Peak power, cluster, at TT | | 134.5 mW (16.14 mW a partition) | 115.8 mW | sign-off power, `r06` |
 
 ## Release 1.1 (850 MHz)
 
@@ -171,32 +170,32 @@ Closed, release 2.0:
   sign-off (RTL and gate level on the 2.0 netlists), with coverage and mutants on the 2.0
   source; the bench also passes at 0.9935 ns, off the ring clock's grid (`make
   bench-offgrid`, evidence beside sign-off and not a sign-off run).
-- Both 2.0 levels built from synthesis from a clean checkout and given SIGNOFF PASS at
-  1.0 ns with `--record` (`r05`), with the figures committed in `runs/signoff.csv`.
-- Release 1.1 signed off again, unchanged, from the same clean checkout, held to its own
-  record.
-- The own checks on the 2.0 RTL and layouts, as listed in the targets table (`r05`), except
-  the two items under Open.
+- One uninterrupted `make signoff` from a clean checkout (`r06`): 1.0, the 1.1 ECO and 2.0
+  built from synthesis, 1.1 signed off unchanged and held to its own record, both 2.0 levels
+  given SIGNOFF PASS at 1.0 ns with `--record`, and every own check of both releases run,
+  each bad case refused. The 2.0 figures are committed in `runs/signoff.csv`, and both 2.0
+  levels pass with `--release` on the same layouts.
+- The own checks on the 2.0 RTL and layouts, as listed in the targets table (`r06`): the
+  clock skew over all `core_clk` flops (82.8 ps at SS) after the routed clock ECO of `s03`,
+  and the reset check's idle levels, which refuse `unknown_input` on the 2.0 RTL.
+- Flat timing times every endpoint in both modes; the clock gates' conditional arcs, which
+  had left 65,291 registers untimed in shift in every run before `s03`, are taken off in a
+  run-time copy of the libraries, and a bad case with the stock arcs must fail.
+- The mutants of 2.0 and 1.1 were compared one by one: the same mutants, with the same
+  verdicts, and the same survivors at both levels (`r06`).
 
 Open, release 2.0:
-- Clock skew over all `core_clk` flops at SS is 111.7 ps, over the 100 ps limit (96.0 and
-  89.8 ps at TT and FF). The spread lies in the top's own flops: the latest is a top spare
-  flop, `spare_g20_flop` (445.4 ps), clocked from its neighbourhood's leaf, and the earliest
-  the valid flop of fill slice 5 (333.7 ps) on the valid and taken flops' own branch. Both
-  are 2.0 changes; no fix was tried (`r05`). Sign-off's clocks check, which bounds the port
-  registers' offset from their mean, passed.
-- One uninterrupted `make signoff` from a clean checkout has not been run: the run of `r05`
-  stopped at a syntax error of the flat IR script (fixed in cbe0f60), and its 2.0 part then
-  stopped at the reset check's bad case below; the remaining targets ran by hand in the same
-  clone.
-- The reset check's bad case `unknown_input` (`cmd_valid` left X) is not caught on the 2.0
-  RTL, where `cmd_ready` no longer depends on the port through logic: a listed miss of the
-  check, which makes `make speed-own-checks` and `make signoff` stop there (`r05`).
+- Top hold is +5.3 ps at FF, above the goal of 0 but under the aim of 1.1's +5.8 ps; the
+  clock ECO of `s03` moved the reference register, the hold ECO adds delay only where the
+  path's setup at SS keeps 4 ps, and no further hold work was tried. Partition hold is +8.4 ps, under the aim of +10 ps. The top's port registers reach
+  42.1 ps of the 50 ps bound.
 - The second entry in each write-back slice that the plan named was not made, since it is
   not cycle-neutral; `wb_ready` is closed by layout with a 680 ps budget, and the
   partition's worst setup path starts there (+27.5 ps).
-- Hold is +8.4 ps at the partition, under the aim of +10 ps; the top reaches +7.1 ps, above
-  1.1's +5.8 ps. The top's port registers reach 46.6 ps of the 50 ps bound.
+- The flow's detailed-route gate uses 1% of the 1.x period (11.8 ps) for 2.0 too, since its
+  script is shared with 1.x; 1% of 1.0 ns would be 10.0 ps.
+- The flat timing figures of runs before `s03` (`r03` to `r05`) left the registers behind
+  clock gates untimed in shift; their `func` figures stand.
 - The top's results respond chaotically to small changes of the clock branches (`s02`).
 - Spare flops stay off the scan chains, so they are not tested by scan.
 - DRC runs on sampled windows (47 of 231 at the partition, 396 of 1,980 at the top, one draw
@@ -231,7 +230,7 @@ Open, release 1.1:
   the top's one survivor (a clock-gate enable of a write-back slot) cannot change any
   output (`e02-eco-bench`). A set of the flag without a valid element cannot be told apart
   at the ports. On the 2.0 source the mutant scores are 90% and 100% (partition) and 100%
-  and 95% (top); its survivors were not compared one by one with those of 1.1.
+  and 95% (top), with the same survivors as 1.1 (`r06`).
 - The release run is two commands after `make signoff`, since the record has to be
   committed between the record run and the release run.
 - The ECO's hold buffers on the flag (three BUFx2) were sized by hand from the first try,
