@@ -225,7 +225,7 @@ figures extracted ones. Each run has a record in this folder.
      - both
      - one uninterrupted make signoff from a clean checkout (1.1 with its record check, then
        2.0 with --record, every own check of both, hand-offs), then signoff --release on
-       both 2.0 levels; SIGNOFF PASS at every run
+       both 2.0 levels and both 1.1 levels; SIGNOFF PASS at every run
      - +27.5 partition, +12.3 top (sign-off)
      - 0
      - +8.4 partition, +5.3 top (sign-off)

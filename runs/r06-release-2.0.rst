@@ -27,8 +27,13 @@ release bars were applied to the same layouts, without a rebuild:
    signoff run signoff/opu_partition_1ghz.toml --release -j 4 --out build/signoff/release/opu_partition-1ghz
    signoff run signoff/opu_cluster_1ghz.toml --release -j 8 --out build/signoff/release/opu_cluster-1ghz
 
-Both 1.1 levels were then run with ``--release`` in the same clone, on their layouts from the
-same make call (see Verdicts).
+Both 1.1 levels were then run with ``--release`` in the same clone, on their 1.1 layouts from
+the same make call, for the first time since ``r04``:
+
+.. code-block:: text
+
+   signoff run signoff/opu_partition_eco.toml --release -j 4 --out build/signoff/release/opu_partition-eco
+   signoff run signoff/opu_cluster_eco.toml --release -j 8 --out build/signoff/release/opu_cluster-eco
 
 Verdicts
 --------
@@ -41,10 +46,10 @@ Verdicts
      - Release run
    * - 1.1 partition (``opu_partition-eco``)
      - SIGNOFF PASS, 30 checks, record 16 of 16
-     - see below
+     - SIGNOFF PASS, 30 checks, record 16 of 16 (at -j 4)
    * - 1.1 top (``opu_cluster-eco``)
      - SIGNOFF PASS, 31 checks, record 16 of 16
-     - see below
+     - SIGNOFF PASS, 31 checks, record 16 of 16 (at -j 8)
    * - 2.0 partition (``opu_partition-1ghz``)
      - SIGNOFF PASS, 28 checks (record written)
      - SIGNOFF PASS, 29 checks, record 16 of 16 (at -j 4)

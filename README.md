@@ -208,11 +208,11 @@ Closed, release 1.1:
   tests against double-precision AdamW and the guard.
 - Release 1.1 as an ECO on the frozen 1.0 databases: both levels signed off from a clean
   checkout with their frozen checks, the release bars passing (`r04`), and again from the
-  clean checkout of `r05`.
+  clean checkouts of `r05` and `r06`, the release bars passing again in `r06`.
 - Flat timing, clock tree at every corner, flat IR, scan shift through all 72 chains, lane
   latency, four-state reset, the floorplan targets and the hand-off LEF's pins, on the ECO's
   RTL and layouts, by the project's own scripts, each seen to fail on a bad input (again in
-  `r05`, with the same figures).
+  `r05` and `r06`, with the same figures).
 
 Open, release 1.1:
 - Top hold is +5.8 ps at sign-off, under the aim of +10 ps, as in 1.0. The 5% derates on
