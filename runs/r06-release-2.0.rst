@@ -157,6 +157,16 @@ constant, ``stochastic_round.sv`` NaN test), at the top 90 of the control draw (
 slot's clock-gate enable in ``writeback_packer.sv``). Their reasons stand as written for 1.1
 (``e02-eco-bench``).
 
+CI
+--
+
+``.ci/run`` passed (status 0) on a clean clone of commit c2b9ef1, started with only the
+system paths (``/usr/local/bin:/usr/bin:/bin``) and an empty HOME, in 14 min 38 s. Its first
+try, on a clone of 1461c97, stopped at once: the python3 on those paths is the system's,
+which refuses pip installs. Commit c2b9ef1 installs pytest and numpy only where they are
+missing, from the distribution's packages where pip is refused. CI with the machine's usual
+paths was not run again this stop.
+
 Excerpts
 --------
 

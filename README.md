@@ -37,6 +37,9 @@ State from run `r06-release-2.0` (layouts built from a clean clone of b667f18; r
 - Own checks on the 2.0 RTL and layouts: all pass, and every bad case is refused, the
   reset check's `unknown_input` included. The clock skew over all `core_clk` flops is
   82.8 ps at SS (limit 100 ps) after the clock ECO of run `s03`.
+- The tag `v2.0` marks the commit that completes these records. It differs from b667f18 only
+  in run records, documents, the committed sign-off figures and CI's package install, none of
+  them a layout input.
 - Release 2.0 is signed off by the sign-off command at both levels. What stays open is listed
   under What is open: among it, top hold (+5.3 ps) under its aim of +5.8 ps, and the
   partition's (+8.4 ps) under +10 ps.
@@ -174,7 +177,8 @@ Closed, release 2.0:
   built from synthesis, 1.1 signed off unchanged and held to its own record, both 2.0 levels
   given SIGNOFF PASS at 1.0 ns with `--record`, and every own check of both releases run,
   each bad case refused. The 2.0 figures are committed in `runs/signoff.csv`, and both 2.0
-  levels pass with `--release` on the same layouts.
+  levels pass with `--release` on the same layouts. CI (`.ci/run`) passed on a clean clone
+  with only the system paths and an empty HOME in 14 min 38 s (`r06`).
 - The own checks on the 2.0 RTL and layouts, as listed in the targets table (`r06`): the
   clock skew over all `core_clk` flops (82.8 ps at SS) after the routed clock ECO of `s03`,
   and the reset check's idle levels, which refuse `unknown_input` on the 2.0 RTL.
