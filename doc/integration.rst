@@ -5,10 +5,11 @@ Integration notes
 hardened partition ``opu_partition`` (``u_part0`` to ``u_part7``) in two rows of four, with
 the top logic in a spine between the rows and in a strip along the north and the south edge.
 ``core_clk`` runs at 850 MHz (1.176 ns) in release 1.1 and at 1.0 GHz (1.0 ns) in release
-2.0, and both are signed off at SS, 0.63 V, 100 C. ``ring_clk`` runs at 100 MHz and is
-asynchronous to it. Ports, registers and protocols are given in the interface document
-(Tupira-OPU interface), and the floorplan, clocking and power plans in the specification
-(Tupira-OPU specification).
+2.1, the metal revision of 2.0 that replaces it as the 1.0 GHz product, and both grades are
+signed off at SS, 0.63 V, 100 C. ``ring_clk`` runs at 100 MHz and is asynchronous to it.
+Ports, registers and protocols are given in the interface document (Tupira-OPU
+interface), and the floorplan, clocking and power plans in the specification (Tupira-OPU
+specification).
 
 Every measured figure in these notes comes from the release run ``r03-release-1.0``, which
 built both levels from a clean clone and ran sign-off and the project's own checks on them,
@@ -16,7 +17,8 @@ except the ECO and scan figures of release 1.1, which come from run ``e01-eco-1.
 that names run ``r03-release-1.0`` is that of release 1.0. The layout and sign-off figures of
 release 2.0 come from the record runs of run ``r06-release-2.0``, one uninterrupted
 ``make signoff`` from a clean checkout, whose release runs applied the release bars to the
-same layouts.
+same layouts. The figures of release 2.1 are those of its ECO run, and these notes mark
+where they go.
 
 Release 1.1
 -----------
@@ -282,6 +284,135 @@ and the path is closed by layout and sizing (Tupira-OPU specification, section R
 speed). Each budget holds only while the 2.0 top reaches the partition pins no later than
 the 1.1 top did. The flat timing of ``make speed-own-checks`` times these paths through
 both levels at SS and FF.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only revision of 2.0 and replaces it as the 1.0 GHz product. It
+reports ``ERR_PARAM`` ahead of ``ERR_FILL`` when a step has both, and the head's ``CONFIG``
+register gains a revision field in bits [11:8] (Tupira-OPU specification, section Release
+2.1 step record). Clocks, constraints, time-outs, ports, pins, outline, bump map and scan
+ports are those of 2.0, and at the cluster ports every accept cycle, latency and record
+timing is that of 2.0. Release 2.0 stays buildable as the start of 2.1, and release 1.1 is
+unchanged.
+
+Hosts on mixed releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A system can carry parts of 1.1, 2.0 and 2.1 side by side. They behave alike at the ports
+except in the record of a step that has both a framing error and a partition armed without a
+committed parameter set (Tupira-OPU interface, section Release 2.1). A host that serves every
+release must do the following:
+
+* Read the head's ``CONFIG`` (node 8, address 0x00) and take bits [11:8] as the revision.
+  It reads 0 on 1.1 and 2.0, where those bits were always 0, and 1 on 2.1. It does not tell
+  1.1 from 2.0, which behave alike at the ports and differ in their clock.
+* Apply the host rule after ``ERR_FILL`` on every release, 2.1 included. After a record with
+  ``ERR_FILL`` it reads STATUS bit 4 (``param_error``) of each partition before it resends
+  anything. On 1.1 and 2.0 this is the only way to find a partition that did nothing behind
+  an ``ERR_FILL`` record, and on 2.1 it costs eight ring reads and keeps one host procedure.
+* Accept an ``ERR_PARAM`` record with nonzero fill error bits from a part whose revision
+  reads 1.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+Release 2.1 is an ECO on the final 2.0 top database (routed, its ECO stages done, filled),
+made in metal only. The base layers, placement, clock tree, scan chains, pins, pin order,
+outline and bump map are those of 2.0, and the partition is the 2.0 partition, not touched.
+A 2.0 wafer held before metal could therefore take the 2.1 change.
+
+The new logic is mapped onto existing gates and the nearest spare cells of the top, which lie
+by the command, step, status and ring-head logic at the spine's west end. No cell is added,
+removed, moved or resized. The spare gates used lose their dont_touch for the edit and keep
+it after, their inputs leave the group's tie net for logic nets, and a constant 1 is made by
+a spare inverter from the tie net. The spare cells used, the edited nets and their layers
+are listed in the change list of the hand-off (figures in the run record of the 2.1 ECO).
+
+The step-code edit is made at the sequencer's gates that form the record's code bits, before
+the record enters the status queue. The queue's data multiplexers and every ``sts_ready``
+net stay as in 2.0, because ``sts_ready`` into the queue is the worst setup path of the 2.0
+flat timing (+5.3 ps in ``func`` at SS, run ``r06-release-2.0``). Only the nets whose pins
+change are routed, on the lowest layers that reach them, and every other net keeps its
+wiring. This keeps the ``core_clk`` trunk and the tree wires at the spine's west end in
+place, and with them the skew and the port budgets' reference register.
+
+The ECO is signed off against the 2.0 figures of run ``r06-release-2.0`` with these goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.0
+     - Goal of 2.1
+   * - Cells added, removed, moved or resized
+     -
+     - 0
+   * - Nets rerouted
+     -
+     - At most the ECO's own list
+   * - Frozen
+     -
+     - Base layers, placement, clock tree, pins, pin order and outline of the top, all of
+       the partition, every layer above the highest one that the ECO routes on
+   * - Period
+     - 1.000 ns
+     - At most 1.0 ns
+   * - Setup at SS, top
+     - +12.3 ps
+     - At least +11.3 ps
+   * - Hold, top
+     - +5.3 ps at FF
+     - At least +4.3 ps
+   * - Setup at SS and hold, partition
+     - +27.5 ps and +8.4 ps at FF
+     - At least +26.5 ps and +7.4 ps
+   * - ``core_clk`` latest insertion and skew at SS, flat
+     - 428.9 ps and 82.8 ps
+     - Those of 2.0
+   * - Flat timing, setup and hold
+     - +5.3 ps and +2.8 ps
+     - Within 1 ps of 2.0's
+
+The 2.1 figures against these goals are those of its sign-off (figures in the run record of
+the 2.1 ECO). The GDS of the top changes in the metal and via layers up to the highest one
+that the ECO routes on, and the top's netlist, SPEF, timing views and abstract are written
+again from the ECO layout. The partition's views are those of 2.0. A die that carries 2.1
+must be timed with the 2.1 top's views and the 2.0 partition's.
+
+Build and sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 sources are made in ``build/metal/src`` by applying ``metal/rtl.patch`` after the
+1.1 and speed patches. ``make synth-metal`` synthesizes the 2.1 top with the settings and
+partition views of 2.0. That netlist is the ECO's reference and is never placed. The ECO
+stage compares the fan-in cones of the changed registers with the 2.0 netlist to find the
+gates whose function changes, edits them on the 2.0 database by query, routes the changed
+nets and streams the GDS again.
+
+``make signoff`` rebuilds 1.0, 1.1, 2.0 and 2.1 from a clean checkout, signs off 1.1 and 2.0
+against their records, then signs off 2.1, and runs the project's own checks on each
+product's layouts.
+
+Hand-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` gathers the views of 2.1 in a folder of its own beside those of 1.1 and 2.0.
+Its spare-cell list marks the spares that 2.1 uses, and a change list gives the edited cells,
+nets and layers.
+
+Every hand-off SDC must load in a timing tool that has only the hand-off files and the kit's
+libraries. The project's constraints find the port budgets' reference register at run time,
+at each corner the register nearest the mean clock arrival, and the register differs between
+corners. One register does not serve two corners. The flow's own report of the 1.0 top,
+which times SS and FF in one session with one reference register, reads hold -3.1 ps at FF
+(run ``c07-fill-port-branches``), where the sign-off of that top, one corner a session, reads
++5.8 ps (run ``r03-release-1.0``). The 2.1 hand-off therefore gets one SDC for each mode and
+corner, with that corner's reference register written in by name (Design review, section
+Release 2.1 change, finding MR-05). A check in ``make handoff`` loads each of them with only
+the hand-off files and compares its port slacks with those of the project's constraints on
+the same layout and corner. The registers written in and the slack comparison are given
+with the ECO (figures in the run record of the 2.1 ECO).
 
 Hand-off views
 --------------

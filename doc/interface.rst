@@ -2,8 +2,9 @@ Tupira-OPU interface
 ====================
 
 This document states what is seen at the ports and registers of ``opu_cluster`` and of its
-hardened partition ``opu_partition`` in release 1.1 and in release 2.0, its 1.0 GHz speed
-grade. It is the reference for the testbench and for integration. The architecture and the
+hardened partition ``opu_partition`` in release 1.1, in release 2.0, its 1.0 GHz speed
+grade, and in release 2.1, the revision of 2.0 that replaces it as the 1.0 GHz product
+(section Release 2.1). It is the reference for the testbench and for integration. The architecture and the
 derivation of sizes and budgets are in the specification.
 
 Clocks, resets and modes
@@ -506,7 +507,8 @@ Completion records
      - Unknown opcode (command error kind)
 
 Where several step errors apply, the lowest nonzero code is reported, and the fill error
-bits are always given. A rejected start and a lost broadcast give fill error bits of 0. A
+bits are always given. Release 2.1 reports ``ERR_PARAM`` ahead of ``ERR_FILL`` (section
+Release 2.1). A rejected start and a lost broadcast give fill error bits of 0. A
 record is posted when it enters the status queue, and a held start command may be accepted
 up to 2 ``core_clk`` cycles (2.35 ns at 850 MHz, 2.0 ns at 1.0 GHz) before its record is
 valid on ``sts_valid``. A step record is posted even when a count is 0. Records queue in
@@ -643,7 +645,8 @@ reads 0 while the core domain is in reset.
 Head registers (node 8): 0x00 ``CONFIG`` reads 8 in [3:0] (partitions) and LANES in
 [5:4]; 0x01 ``RECORD`` reads the last posted completion record, or 0 after a reset of
 either domain until the next record. Others read 0. A write to node 8 returns as a write
-acknowledge and changes nothing.
+acknowledge and changes nothing. Release 2.1 adds a revision field to ``CONFIG`` (section
+Release 2.1).
 
 Parameter set and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,6 +786,9 @@ Requests that meet
 * ``step_arm`` and a guarded element in one cycle (a set and a clear of ``grad_zeroed``):
   cannot occur, since ``step_arm`` follows the last write-back of the step. The assertion
   ``a_guard_arm`` in the partition's control fails any simulation in which they meet.
+* A framing error and a ``step_arm`` without a committed parameter set in one step, in one
+  partition or in two: the record gives ``ERR_FILL`` in 1.1 and 2.0 and ``ERR_PARAM`` in
+  2.1, and its fill error bits are set on every release (section Release 2.1).
 
 Changes from release 1.0
 ------------------------
@@ -791,3 +797,62 @@ Release 1.0 had no gradient guard. A gradient of 2^64 or more, infinity or NaN w
 through the lane arithmetic unchanged and left NaN in the element's weight and moments,
 at once or one step later. STATUS bit 5 read 0. Every port, command, record and timing
 figure of this document is unchanged.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 grade with one rule of the step record changed and a revision field
+added to the head's ``CONFIG`` register. Every other port, register, command, record and
+timing figure is that of 2.0, and every figure given here for 1.0 GHz holds for 2.1. The
+partition is the 2.0 partition, and its registers are unchanged.
+
+Step record
+~~~~~~~~~~~
+
+In 2.1 ``ERR_PARAM`` (5) is reported ahead of ``ERR_FILL`` (4) when a step has both. Among
+the other codes the lowest nonzero one still wins, and the fill error bits [23:16] are always
+given. A 2.1 record with ``ERR_PARAM`` can therefore carry nonzero fill error bits, which
+1.1 and 2.0 never give. The specification tabulates the four cases (Tupira-OPU
+specification, section Record precedence). The record is posted in the same cycle as in
+2.0, and ``RECORD`` shows the same record as ``sts_data``.
+
+Head registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x00
+     - ``CONFIG``
+     - R
+     - [3:0] partitions (8), [5:4] LANES, [11:8] revision (0 in 1.1 and 2.0, 1 in 2.1)
+   * - 0x01
+     - ``RECORD``
+     - R
+     - The last posted completion record, or 0 after a reset of either domain until the
+       next record
+
+The head is node 8. Bits not listed read 0, other addresses read 0, and a write changes
+nothing.
+
+Host rule after ``ERR_FILL``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 1.1 or 2.0 part gives ``ERR_FILL`` for a step in which a partition was also armed without a
+committed parameter set. The host must therefore keep to this rule on every release:
+
+* After a record with ``ERR_FILL``, the host reads STATUS (0x08) at each partition node 0 to
+  7 before it resends anything, since a read to node 9 is not served.
+* A partition with bit 4 (``param_error``) set updated none of its row sets in the step,
+  whatever the fill error bits say, and its fills wait at the port with ``fill_ready`` low.
+  The step must not be taken as applied to any of its rows.
+* A partition with ``param_error`` clear ran the step. Only its row sets that were aborted
+  by a framing error were not written back.
+
+The same reads name the partitions that did nothing after a record with ``ERR_PARAM``. The
+flag holds from the ``step_arm`` that set it until the next ``step_arm``, so it still reads
+after the record.

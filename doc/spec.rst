@@ -10,8 +10,9 @@ moments back. The top decodes commands from the die's PIM controller, derives th
 bias-corrected learning rate, carries the parameter set to the partitions over the
 register ring and reports completion. This document describes release 1.1, which adds a
 guard against overflowed gradients to the lane and a flag for it to the partition's status,
-and release 2.0, a second speed grade of the same function (section Release 2.0 speed
-grade).
+release 2.0, a second speed grade of the same function (section Release 2.0 speed grade),
+and release 2.1, a metal-only revision of 2.0 that replaces it as the 1.0 GHz product
+(section Release 2.1 step record).
 
 Release 1.1 is built in ASAP7 at 850 MHz (1.176 ns) and release 2.0 at 1.0 GHz (1.0 ns),
 both at SS, 0.63 V, 100 C. What is seen at the ports and registers, including the exact
@@ -743,3 +744,84 @@ Partition budgets of release 2.0).
 
 The arrivals are those of the 1.1 top. The flat timing of the 2.0 layouts at SS and FF
 times these paths through both levels, whatever the budgets.
+
+Release 2.1 step record
+-----------------------
+
+Release 2.1 is the first revision of the 2.0 grade and replaces 2.0 as the 1.0 GHz product.
+It changes the precedence of two error codes in the step record and adds a revision field
+to the head's ``CONFIG`` register. Both changes are made in metal on the final 2.0 top, so
+its base layers are those of 2.0 with the same cells in the same places, and the partition
+is the 2.0 partition (Tupira-OPU integration notes, section Release 2.1). Release 2.0
+stays buildable as the start of 2.1, and release 1.1 is unchanged.
+
+Record precedence
+~~~~~~~~~~~~~~~~~
+
+A step can end with a framing error in one partition and, in another partition or the same
+one, a ``step_arm`` that found no committed parameter set. In 1.1 and 2.0 the record then
+gives ``ERR_FILL`` (4), since the lower code wins, and its fill error bits name the
+partitions that aborted row sets. Nothing in that record shows that a partition did
+nothing. Its rows were not updated and its fills wait at the port with ``fill_ready`` low,
+so a host that resends only the aborted row sets takes the step as applied.
+
+In 2.1 ``ERR_PARAM`` (5) is reported ahead of ``ERR_FILL`` (4) when both apply, and the fill
+error bits [23:16] are given as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step ends with
+     - 1.1 and 2.0 code
+     - 2.1 code
+     - Fill error bits
+   * - Neither
+     - ``ERR_NONE``
+     - ``ERR_NONE``
+     - 0
+   * - Framing error only
+     - ``ERR_FILL``
+     - ``ERR_FILL``
+     - set
+   * - Parameter error only
+     - ``ERR_PARAM``
+     - ``ERR_PARAM``
+     - 0
+   * - Both
+     - ``ERR_FILL``
+     - ``ERR_PARAM``
+     - set
+
+The codes, the record format and every other precedence are unchanged. ``ERR_T_ZERO``,
+``ERR_BETA`` and ``ERR_BROADCAST`` end a step before any partition is armed, so they never
+meet the other two. A step with only one of the two errors gives the same record as in 2.0.
+No accept cycle, latency or record timing at the cluster ports changes, and the head's
+``RECORD`` register shows the same record as ``sts_data``.
+
+The code is formed in ``cmd_sequencer`` from the registered copies of the partitions'
+flags (``param_error_q`` and ``fill_error_q``), before the record enters the status queue.
+The queue and its ``sts_ready`` logic are those of 2.0.
+
+1.1 and 2.0 parts keep the old rule. The interface therefore gives a host rule that holds
+on every release (Tupira-OPU interface, section Release 2.1).
+
+Revision field
+~~~~~~~~~~~~~~
+
+The head's ``CONFIG`` register (node 8, address 0x00) gains a revision field in bits [11:8].
+It reads 0 in 1.1 and 2.0, where those bits were always 0, and 1 in 2.1. The field is a
+constant in the read-data logic of ``CONFIG`` in ``ring_head``, so it is made in the same
+metal change. Bits [3:0] (8 partitions) and [5:4] (``LANES``) are unchanged, and the
+partition's own ``CONFIG`` (0x09) is not touched.
+
+Sources
+~~~~~~~
+
+The 2.1 change is one patch (``metal/rtl.patch``), applied after the 1.1 and speed patches
+to a copy of the sources in ``build/metal/src``. It changes the step code in
+``cmd_sequencer`` and the ``CONFIG`` read in ``ring_head``. The reference model covers
+the lane and the step unit but not the records, so it does not change.
+
+The bench of 2.0 treats a record with ``ERR_PARAM`` and nonzero fill error bits as a fault,
+so 2.1 needs a changed record check. Verification of 2.1 must reach every row of the table
+above, read ``RECORD`` beside ``sts_data``, and read the revision field.
