@@ -13,7 +13,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of one level")
     parser.add_argument("--expect", type=int, required=True, help="number of spare cells that must be found")
     parser.add_argument("--out", required=True, help="CSV to write")
+    parser.add_argument("--used", help="change list of a metal ECO (JSON), whose spares are marked used")
+    parser.add_argument("--release", default="", help="release that uses them")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        import json
+        with open(args.used) as handle:
+            used = {edit["instance"] for edit in json.load(handle)["edits"] if edit["instance"].startswith("spare_")}
+        if not used:
+            sys.exit(f"FAIL spare list: {args.used} names no spare cell")
 
     units = None
     rows = []
@@ -39,10 +48,19 @@ def main():
         sys.exit(f"FAIL spare list: {args.def_file} gives no distance units")
     if len(rows) != args.expect:
         sys.exit(f"FAIL spare list: {len(rows)} spare cells in {args.def_file}, {args.expect} expected")
+    missing = used - {row[0] for row in rows}
+    if missing:
+        sys.exit(f"FAIL spare list: used spares not in {args.def_file}: {' '.join(sorted(missing))}")
     with open(args.out, "w") as out:
-        out.write("name,kind,master,x_um,y_um,orientation\n")
+        if args.used:
+            out.write("name,kind,master,x_um,y_um,orientation,used_in\n")
+        else:
+            out.write("name,kind,master,x_um,y_um,orientation\n")
         for row in sorted(rows):
-            out.write("%s,%s,%s,%.3f,%.3f,%s\n" % row)
+            line = "%s,%s,%s,%.3f,%.3f,%s" % row
+            if args.used:
+                line += "," + (args.release if row[0] in used else "")
+            out.write(line + "\n")
     print(f"{len(rows)} spare cells from {args.def_file} in {args.out}")
 
 
