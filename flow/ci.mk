@@ -1,23 +1,27 @@
 # CHECKS ON EVERY LANDING
 .PHONY: ci model-tests function-partition function-cluster function-eco-partition function-eco-cluster \
-	function-1ghz-partition function-1ghz-cluster flow-1ghz gate-partition gate-partition-bad \
+	function-1ghz-partition function-1ghz-cluster function-metal-partition function-metal-cluster \
+	flow-1ghz gate-partition gate-partition-bad \
 	early-partition early-cluster early-1ghz-partition early-1ghz-cluster
 
 CI_OUT := build/ci
 SIGNOFF_JOBS := 12
 
 ci: model-tests function-cluster function-partition function-eco-cluster function-eco-partition \
-	function-1ghz-cluster function-1ghz-partition flow-1ghz early-1ghz-partition early-1ghz-cluster
+	function-1ghz-cluster function-1ghz-partition function-metal-cluster function-metal-partition \
+	bench-metal-releases flow-1ghz early-1ghz-partition early-1ghz-cluster
 
-model-tests: eco-sources speed-sources
+# The 2.0 sources hold the model of 1.1, so the 1.1 tests stand for both.
+model-tests: eco-sources metal-sources
 	python3 -m pytest tests/model -q
 	python3 -m pytest $(ECO_SOURCES)/tests/model -q
-	python3 -m pytest $(SPEED_SOURCES)/tests/model -q
+	python3 -m pytest $(METAL_SOURCES)/tests/model -q
 
 # FUNCTION
-# The function checks run once, on the 2.0 sources: lock, design, bench and mutants at both
-# levels, and coverage over the whole RTL at the top. The 1.0 and 1.1 configurations keep lock
-# and design. A run that fails stays listed in the pending list.
+# The function checks run once, on the 2.1 sources: lock, design, bench and mutants at both
+# levels, and coverage over the whole RTL at the top. The 1.0, 1.1 and 2.0 configurations keep
+# lock and design. A run that fails stays listed in the pending list. bench-metal-releases
+# runs the 2.1 bench on the RTL of 2.1, 2.0 and 1.1 in the simulator, with its bad case.
 function-cluster:
 	signoff run signoff/opu_cluster.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-cluster
 
@@ -31,12 +35,18 @@ function-eco-partition: eco-sources
 	signoff run signoff/opu_partition_eco.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-eco-partition
 
 function-1ghz-cluster: speed-sources
-	signoff run signoff/opu_cluster_1ghz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/function-1ghz-cluster
+	signoff run signoff/opu_cluster_1ghz.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-1ghz-cluster
 
 function-1ghz-partition: speed-sources
-	signoff run signoff/opu_partition_1ghz.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/function-1ghz-partition
+	signoff run signoff/opu_partition_1ghz.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-1ghz-partition
+
+function-metal-cluster: metal-sources
+	signoff run signoff/opu_cluster_1ghz_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-metal-cluster
+
+function-metal-partition: metal-sources
+	signoff run signoff/opu_partition_1ghz_metal.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-metal-partition
 
 # 2.0 PARTITION THROUGH PLACEMENT
 # The 2.0 partition's stages up to detailed placement, with the placement gate, the floorplan
