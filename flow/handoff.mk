@@ -1,6 +1,6 @@
 # HAND-OFF
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-collect lef-pins lef-pins-bad \
-	view-timing
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-collect lef-pins lef-pins-bad \
+	view-timing handoff-sdc handoff-sdc-bad
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_CHECKS ?= build/handoff_checks
@@ -11,12 +11,15 @@ HANDOFF_CLUSTER_LEF = $(HANDOFF_CLUSTER_VIEWS)/$(CLUSTER).lef
 HANDOFF_CLUSTER_SDCS ?= constraints/opu_cluster.sdc constraints/opu_cluster_shift.sdc
 HANDOFF_PARTITION_SDC ?= constraints/opu_partition.sdc
 HANDOFF_SPARES ?=
+HANDOFF_CHANGES ?=
+HANDOFF_RELEASE ?=
+HANDOFF_SDC_BUILD ?= build/handoff_sdc/$(notdir $(HANDOFF_OUT))
 
 # This file is read before the partition's variables are set, so the paths above are expanded
 # in the recipes and the rule below names the stages by their make targets.
-# make handoff gathers both grades, each in its own folder: release 1.1 from the ECO's layouts
-# and release 2.0 from its own. handoff-1.0 gathers the 1.0 layouts.
-handoff: handoff-1.1 handoff-2.0
+# make handoff gathers every grade, each in its own folder: release 1.1 from the ECO's layouts,
+# 2.0 from its own and 2.1 from its metal change. handoff-1.0 gathers the 1.0 layouts.
+handoff: handoff-1.1 handoff-2.0 handoff-2.1
 
 handoff-1.1: eco
 	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff/1.1 \
@@ -28,24 +31,85 @@ handoff-2.0: speed
 		HANDOFF_CLUSTER_SDCS="constraints/opu_cluster_1ghz.sdc constraints/opu_cluster_1ghz_shift.sdc" \
 		HANDOFF_PARTITION_SDC=constraints/opu_partition_1ghz.sdc HANDOFF_SPARES="$(SPEED_SPARES)"
 
+# Release 2.1 is the metal-only revision of the 2.0 top, around the 2.0 partition and under the
+# 2.0 constraints. Its spare list marks the spares that 2.1 uses, and its change list gives the
+# edited pins and the nets routed again with their layers.
+HANDOFF_2.1_CLUSTER ?= build/opu_cluster_metal
+HANDOFF_2.1_SPARES = opu_cluster:$(HANDOFF_2.1_CLUSTER)/final/opu_cluster.def:242:$(HANDOFF_2.1_CLUSTER)/eco/changes.json \
+	opu_partition:build/opu_partition_1ghz/final/opu_partition.def:297
+
+handoff-2.1: metal
+	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff/2.1 HANDOFF_RELEASE=2.1 \
+		CLUSTER_BUILD=$(HANDOFF_2.1_CLUSTER) CLUSTER_PARTITION_BUILD=build/opu_partition_1ghz \
+		HANDOFF_CLUSTER_SDCS="constraints/opu_cluster_1ghz.sdc constraints/opu_cluster_1ghz_shift.sdc" \
+		HANDOFF_PARTITION_SDC=constraints/opu_partition_1ghz.sdc HANDOFF_SPARES="$(HANDOFF_2.1_SPARES)" \
+		HANDOFF_CHANGES="python3 scripts/metal_changes.py --changes $(HANDOFF_2.1_CLUSTER)/eco/changes.json \
+		--route-report $(HANDOFF_2.1_CLUSTER)/eco/route/report.txt --start-def build/opu_cluster_1ghz/final/opu_cluster.def \
+		--out build/handoff/2.1/opu_cluster/changes.csv"
+
 handoff-1.0: gds-cluster views-cluster gds-partition views-partition
 	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff-1.0
 
-# $(call handoff_level,build_dir,design,sdc files): the final GDS and the views of one level.
+# $(call handoff_level,build_dir,design): the final GDS and the views of one level.
 handoff_level = rm -rf $(HANDOFF_OUT)/$(2) && mkdir -p $(HANDOFF_OUT)/$(2) && \
 	cp $(1)/final/$(2).gds $(1)/views/$(2).lef $(1)/views/$(2)_SS.lib $(1)/views/$(2)_TT.lib \
-		$(1)/views/$(2)_FF.lib $(1)/views/$(2).v $(1)/views/$(2).spef $(3) $(HANDOFF_OUT)/$(2)/
+		$(1)/views/$(2)_FF.lib $(1)/views/$(2).v $(1)/views/$(2).spef $(HANDOFF_OUT)/$(2)/
 
-# The cluster has a constraint file for each mode. The partition's one file takes the mode
-# from SIGNOFF_MODE (func or shift).
+# The project's constraints stay out of the hand-off, since they find the port budgets'
+# reference register at run time with a file that only sign-off has. handoff-sdc writes one SDC
+# for each mode and corner in their place.
 handoff-collect: lef-pins view-timing
-	$(call handoff_level,$(CLUSTER_BUILD),$(CLUSTER),$(HANDOFF_CLUSTER_SDCS))
-	$(call handoff_level,$(HANDOFF_PARTITION),$(PARTITION),$(HANDOFF_PARTITION_SDC))
+	$(call handoff_level,$(CLUSTER_BUILD),$(CLUSTER))
+	$(call handoff_level,$(HANDOFF_PARTITION),$(PARTITION))
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc-bad
 	$(foreach level,$(HANDOFF_SPARES),python3 scripts/spare_list.py --def $(word 2,$(subst :, ,$(level))) \
-		--expect $(word 3,$(subst :, ,$(level))) --out $(HANDOFF_OUT)/$(word 1,$(subst :, ,$(level)))/spare_cells.csv &&) true
+		--expect $(word 3,$(subst :, ,$(level))) --out $(HANDOFF_OUT)/$(word 1,$(subst :, ,$(level)))/spare_cells.csv \
+		$(if $(word 4,$(subst :, ,$(level))),--used $(word 4,$(subst :, ,$(level))) --release $(HANDOFF_RELEASE)) &&) true
+	$(HANDOFF_CHANGES)
 	cd $(HANDOFF_OUT) && find $(CLUSTER) $(PARTITION) view_timing.rst -type f | LC_ALL=C sort \
 		| xargs sha256sum > manifest.sha256
 	@echo "$$(wc -l < $(HANDOFF_OUT)/manifest.sha256) files in $(HANDOFF_OUT), hashes in manifest.sha256"
+
+# HAND-OFF SDC
+# Each SDC names the reference register that the project's constraints find at its corner, in
+# one timing session a mode and corner on the hand-off's netlist, SPEF and partition view. The
+# check then reads each SDC with only the hand-off folder and the kit's libraries, and its port
+# slacks must equal those of the project's constraints. The cluster's files are given in the
+# order func, shift. The partition's one file takes the mode from SIGNOFF_MODE (func or shift).
+HANDOFF_SDC = python3 scripts/handoff_sdc.py
+HANDOFF_SDC_LEVELS = --top-sdc func=$(word 1,$(HANDOFF_CLUSTER_SDCS)) \
+	--top-sdc shift=$(word 2,$(HANDOFF_CLUSTER_SDCS)) --partition-sdc $(HANDOFF_PARTITION_SDC)
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_BUILD)
+	$(HANDOFF_SDC) write --handoff $(HANDOFF_OUT) --scratch $(HANDOFF_SDC_BUILD) $(HANDOFF_SDC_LEVELS) --jobs $(THREADS)
+	$(HANDOFF_SDC) check --handoff $(HANDOFF_OUT) --scratch $(HANDOFF_SDC_BUILD) --jobs $(THREADS) \
+		> $(HANDOFF_SDC_BUILD)/check.txt || { cat $(HANDOFF_SDC_BUILD)/check.txt; exit 1; }
+	@cat $(HANDOFF_SDC_BUILD)/check.txt
+
+# The check must refuse a copy that sources the sign-off helper again, and a copy that counts
+# from another corner's reference register; each copy lies in a folder that links the rest of
+# the hand-off. The copies are made from an SDC that the check passed.
+HANDOFF_SDC_DAMAGED := opu_cluster_func_FF
+HANDOFF_SDC_DONORS := opu_cluster_func_SS opu_cluster_func_TT
+HANDOFF_SDC_DAMAGE = python3 tests/cases/handoff_sdc_damage.py --handoff $(HANDOFF_OUT) --sdc $(HANDOFF_SDC_DAMAGED)
+
+handoff-sdc-bad:
+	@if ! grep -q "^$(HANDOFF_SDC_DAMAGED)\.sdc .* PASS$$" $(HANDOFF_SDC_BUILD)/check.txt; then \
+		echo "$(HANDOFF_SDC_DAMAGED).sdc did not pass the check in $(HANDOFF_SDC_BUILD)/check.txt, so its copies prove nothing"; \
+		exit 1; fi
+	$(HANDOFF_SDC_DAMAGE) --out $(HANDOFF_SDC_BUILD)/bad_helper --source-helper
+	$(HANDOFF_SDC_DAMAGE) --out $(HANDOFF_SDC_BUILD)/bad_register --register-from $(HANDOFF_SDC_DONORS)
+	@for case in "helper:refused source /opt/signoff/sdc.tcl" "register:ps in the project"; do \
+		name=$${case%%:*}; reason=$${case#*:}; log=$(HANDOFF_SDC_BUILD)/bad_$$name.txt; \
+		if $(HANDOFF_SDC) check --handoff $(HANDOFF_SDC_BUILD)/bad_$$name --scratch $(HANDOFF_SDC_BUILD) \
+			--only $(HANDOFF_SDC_DAMAGED) --label bad_$$name > $$log 2>&1; then \
+			cat $$log; echo "the hand-off SDC check passed the $$name copy"; exit 1; fi; \
+		if ! grep -q "$$reason" $$log; then \
+			cat $$log; echo "the hand-off SDC check refused the $$name copy, but not for '$$reason'"; exit 1; fi; \
+		echo "$(HANDOFF_SDC_BUILD)/bad_$$name refused:"; grep -m3 "$$reason" $$log; tail -1 $$log; \
+	done
 
 # LEF PINS
 # The cluster's abstract against the interface document's port table and the floorplan's edges
