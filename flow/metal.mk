@@ -95,12 +95,19 @@ endif
 
 # VIEWS AND GDS
 # The top's own rules, in the 2.1 folder, from the final database above. The 2.0 bumps serve.
+# The 2.1 partition is the 2.0 partition, whose final DEF and GDS are copied into a folder of
+# its own, so that sign-off can compare it with the 2.0 layout.
+METAL_PARTITION_COPY := build/opu_partition_metal
 METAL_CLUSTER_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(METAL_SOURCES)/rtl CLUSTER_BUILD=$(METAL_CLUSTER) \
 	CLUSTER_SDC=constraints/opu_cluster_1ghz.sdc CLUSTER_PARTITION_BUILD=$(METAL_PARTITION) \
 	-o $(METAL_CLUSTER)/final/opu_cluster.odb -o $(METAL_CLUSTER)/final/opu_cluster.def
 
 metal: synth-metal
 	$(MAKE) --no-print-directory $(METAL_CLUSTER)/final/opu_cluster.odb
+	@mkdir -p $(METAL_PARTITION_COPY)/final
+	@for file in opu_partition.def opu_partition.gds; do \
+		cmp -s $(METAL_PARTITION)/final/$$file $(METAL_PARTITION_COPY)/final/$$file \
+		|| cp $(METAL_PARTITION)/final/$$file $(METAL_PARTITION_COPY)/final/$$file; done
 	@cmp -s $(METAL_BASE)/bumps.txt $(METAL_CLUSTER)/bumps.txt || cp $(METAL_BASE)/bumps.txt $(METAL_CLUSTER)/bumps.txt
 	$(METAL_CLUSTER_MAKE) gds-cluster views-cluster
 
@@ -186,3 +193,35 @@ metal-bad: metal
 		> $(METAL_BAD)/held.log 2>&1; then echo "the held-wire check passed a moved held net"; exit 1; fi
 	@tail -2 $(METAL_BAD)/held.log
 	@rm -f $(METAL_BAD)/moved.def
+
+# DRC WINDOWS OF THE EDITS
+# Sign-off's DRC runs on a sample of the die's 1,980 windows (44 columns by 45 rows). This lists
+# the windows that hold an edit and which of them the 2.1 sign-off run drew, and those of any
+# further runs named in METAL_DRC_RUNS (other seeds, evidence beside sign-off). It must fail on
+# a folder with no drawn window.
+.PHONY: metal-drc-windows
+METAL_DRC_RUNS ?=
+METAL_DRC_WINDOWS = $(PYTHON_EXE) scripts/drc_edit_windows.py --def $(METAL_CLUSTER)/final/opu_cluster.def \
+	--nets $(METAL_ECO)/nets.txt --changes $(METAL_ECO)/changes.json --grid 44 45
+
+metal-drc-windows:
+	@mkdir -p $(METAL_CLUSTER)/reports $(METAL_BAD)/no_drc
+	$(METAL_DRC_WINDOWS) $(SIGNOFF_OUT)/opu_cluster-1ghz-metal $(METAL_DRC_RUNS) > $(METAL_CLUSTER)/reports/drc_windows.txt
+	@cat $(METAL_CLUSTER)/reports/drc_windows.txt
+	@if $(METAL_DRC_WINDOWS) $(METAL_BAD)/no_drc > $(METAL_BAD)/drc_windows.log 2>&1; then \
+		echo "the window list passed a run without drawn windows"; exit 1; fi
+	@tail -1 $(METAL_BAD)/drc_windows.log
+
+# CLOCK TREE AND FLAT TIMING AGAINST 2.0
+# The metal change must leave every clock figure of 2.0 as it was and each flat timing figure
+# within 1 ps. Both releases' own checks must have run. The comparison must fail on a copy of
+# the 2.1 figures with the skew at SS raised by 0.1 ps.
+.PHONY: metal-compare
+METAL_COMPARE = python3 scripts/compare_levels.py --before build/levels_1ghz --tolerance-ps 1
+
+metal-compare:
+	$(METAL_COMPARE) --after $(METAL_LEVELS) --out $(METAL_LEVELS)/compare.txt
+	python3 tests/cases/levels_skew_shift.py $(METAL_LEVELS) $(METAL_BAD)/levels
+	@if $(METAL_COMPARE) --after $(METAL_BAD)/levels --out $(METAL_BAD)/compare.txt > /dev/null; then \
+		echo "the comparison passed a changed skew"; exit 1; fi
+	@grep FAIL $(METAL_BAD)/compare.txt

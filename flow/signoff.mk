@@ -9,13 +9,19 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_1.1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2.0 ?= $(SIGNOFF_FLAGS)
 
-# make signoff builds 1.0 as the ECO's start, the 1.1 ECO and release 2.0, and then signs off
-# 1.1 and 2.0 one after the other, each with its own checks, since sign-off runs side by side
-# ran out of memory. Release 1.0 stays buildable and can be signed off again with signoff-1.0.
+# make signoff builds 1.0 as the ECO's start, the 1.1 ECO, release 2.0 and the 2.1 change on it,
+# and then signs off each grade with its own checks. With make -j2 two of these steps run side by
+# side, so that at most two top-level sign-offs, or one and a grade's own checks, share the
+# memory. 2.1's clock and flat timing figures are then compared with 2.0's. Release 1.0 stays
+# buildable and can be signed off again with signoff-1.0.
+.PHONY: signoff-grades
 signoff:
 	$(MAKE) --no-print-directory eco speed
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory signoff-1ghz
+	$(MAKE) --no-print-directory metal
+	$(MAKE) --no-print-directory signoff-grades
+	$(MAKE) --no-print-directory metal-compare
+
+signoff-grades: signoff-eco signoff-1ghz signoff-metal
 
 signoff-1.0: signoff-partition signoff-cluster own-checks
 

@@ -3,11 +3,12 @@ name = "opu_partition-1ghz-metal"
 design = "designs/opu_partition_1ghz_metal.json"
 
 # RELEASE 2.1
-# The 2.0 partition, unchanged: release 2.1 changes only the top's metal.
+# The 2.0 partition, unchanged: release 2.1 changes only the top's metal. make metal copies its
+# final DEF and GDS into the 2.1 folder, which [frozen] compares with the 2.0 partition.
 [files]
 synth = "build/opu_partition_1ghz/synth/opu_partition.v"
-def = "build/opu_partition_1ghz/final/opu_partition.def"
-gds = "build/opu_partition_1ghz/final/opu_partition.gds"
+def = "build/opu_partition_metal/final/opu_partition.def"
+gds = "build/opu_partition_metal/final/opu_partition.gds"
 
 [frozen]
 start = "build/opu_partition_1ghz/final/opu_partition.def"
