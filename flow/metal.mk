@@ -139,6 +139,7 @@ metal-own-checks: metal
 	$(MAKE) --no-print-directory handoff-2.1
 	$(MAKE) --no-print-directory lef-pins-bad LEF_PINS_LEF=$(METAL_CLUSTER)/views/opu_cluster.lef \
 		HANDOFF_CHECKS=build/handoff_checks_metal
+	$(MAKE) --no-print-directory metal-bad metal-partition-same metal-paths metal-drc-windows
 
 # SIGN-OFF OF RELEASE 2.1
 SIGNOFF_FLAGS_2.1 ?= $(SIGNOFF_FLAGS)
@@ -225,3 +226,21 @@ metal-compare:
 	@if $(METAL_COMPARE) --after $(METAL_BAD)/levels --out $(METAL_BAD)/compare.txt > /dev/null; then \
 		echo "the comparison passed a changed skew"; exit 1; fi
 	@grep FAIL $(METAL_BAD)/compare.txt
+
+# THE 2.1 PARTITION IS THE 2.0 PARTITION
+# Sign-off's frozen check refuses a start that is the final layout itself, so it cannot judge
+# the unchanged partition (see signoff/pending). In its place the 2.1 partition's final DEF and
+# GDS must equal 2.0's byte for byte, and a copy with one coordinate changed must be refused.
+.PHONY: metal-partition-same
+METAL_PARTITION_FILES := opu_partition.def opu_partition.gds
+
+metal-partition-same: metal
+	@for file in $(METAL_PARTITION_FILES); do \
+		if ! cmp $(METAL_PARTITION)/final/$$file $(METAL_PARTITION_COPY)/final/$$file; then \
+			echo "FAIL the 2.1 partition's $$file differs from 2.0's"; exit 1; fi; \
+		echo "PASS $(METAL_PARTITION_COPY)/final/$$file equals $(METAL_PARTITION)/final/$$file"; done
+	@mkdir -p $(METAL_BAD)
+	@sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(METAL_PARTITION_COPY)/final/opu_partition.def > $(METAL_BAD)/opu_partition.def
+	@if cmp -s $(METAL_PARTITION)/final/opu_partition.def $(METAL_BAD)/opu_partition.def; then \
+		echo "the comparison passed a partition with a moved cell"; exit 1; fi
+	@echo "refused: $(METAL_BAD)/opu_partition.def, one cell moved"; rm -f $(METAL_BAD)/opu_partition.def
