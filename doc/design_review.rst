@@ -360,3 +360,85 @@ runs of ``r06-release-2.0``.
 The review's other minor point, that time-outs counted in core cycles shorten at 1.0 GHz, is
 answered in the documents. The interface document and the integration notes give each such
 figure at both grades.
+
+Release 2.1 change
+------------------
+
+The plan of release 2.1, a metal-only fix of the step record on the final 2.0 top, was
+reviewed before it was built. The review gave five findings and a minor point. The figures of
+the runs named below come from ``m01-metal-eco-2.1`` and ``m02-metal-signoff-2.1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-01
+     - The locked bench holds the 2.0 rule: its record check treats ``ERR_PARAM`` with fill
+       bits as a fault, its parameter probe stops at the first ``ERR_PARAM``, so the
+       "parameter error only" row may never be reached, and the top's unit bench expects
+       ``ERR_FILL`` for both errors.
+     - Serious
+     - The 2.1 bench patch (``metal/bench.patch``) changes the record check, steers the
+       probe on code and bits together, adds a step with the parameter error in partition 1
+       and framing errors in partitions 2 and 6 (south row), reads ``RECORD`` and the
+       revision, logs the rows each run reached, and changes the unit bench.
+     - ``make bench-metal`` on the 2.1 RTL and ``make bench-metal-gate`` on the 2.1
+       netlist: 12 of 12 runs each, every row reached (neither 43, framing only 7, parameter
+       only 1, both 2 on the RTL). Sign-off bench of ``opu_cluster-1ghz-metal``, 16 of 16.
+       ``bench-metal-bad``: the 2.1 RTL with the 2.0 step code fails the framing run.
+   * - MR-02
+     - 1.1 and 2.0 keep ``ERR_FILL`` first and no register tells the revision, so a host
+       written for 2.1 misses a partition that did nothing on an older part.
+     - Moderate
+     - The interface states a host rule for every grade (after ``ERR_FILL``, read each
+       partition's ``param_error`` before resending), and ``CONFIG`` [11:8] reads the
+       revision, 1 in 2.1, made in the same metal change.
+     - ``make bench-metal-releases``: revision 1 and the new rule on the 2.1 RTL, revision
+       0 and the old rule on the 2.0 and 1.1 RTL (12 of 12 each), and the 2.1
+       expectations refused on the 2.0 RTL. The interface, section Release 2.1.
+   * - MR-03
+     - The changed record bit lands in the status queue, whose ``sts_ready`` multiplexers
+       form the top's worst flat path (+5.3 ps). An edit there could spend that margin.
+     - Serious
+     - The edit is made at the sequencer's step-code gate ``_27157_``, ahead of the queue.
+       No queue multiplexer or ``sts_ready`` net changes. The goals hold setup and hold
+       within 1 ps of 2.0's (top at least +11.3 and +4.3 ps).
+     - ``opu_cluster-1ghz-metal``: setup +12.3 ps, hold +5.3 ps, as in 2.0. ``make
+       metal-paths``: ``sts_ready`` into the queue +11.9 ps before and after. ``make
+       metal-compare``: flat timing against 2.0.
+   * - MR-04
+     - Incremental routing on a routed database moves neighbours and the ``core_clk``
+       trunk at the spine's west end, which would shift skew and the port budgets'
+       reference register and break a frozen layer.
+     - Serious
+     - Only the ECO's nine nets are routed, in a session where every other net is fixed
+       metal, and a splice check compares every other net's wiring with the start. The
+       frozen check keeps base layers, placement, clock tree, pins and V4 up, and caps the
+       rerouted nets at the ECO's nine.
+     - ``opu_cluster-1ghz-metal`` frozen, 16 of 16 (0 cells added, removed, moved or
+       resized, 9 nets rerouted); clock skew 78.9 ps at sign-off as in 2.0; ``make
+       metal-compare``; ``make metal-bad`` refuses a moved held net.
+   * - MR-05
+     - The port budgets' reference register differs by corner, so a hand-off SDC with one
+       register written in reads the ports several ps off at another corner.
+     - Moderate
+     - Every grade's hand-off gets one SDC for each level, mode and corner with that
+       corner's register by name, and no file of the sign-off installation.
+     - ``make handoff``: 12 of 12 SDCs for each of 1.1, 2.0 and 2.1, largest port-slack
+       difference 0.000 ps; the copy that sources the helper and the copy with the SS
+       register at FF (10.1 ps off on 2.1) are refused.
+   * - Minor
+     - Spare gates and tie nets carry dont_touch, which the edit must lift and restore. The
+       head's ``RECORD`` register shows the changed code too.
+     - Minor
+     - The edit is made on the DEF, and the 2.1 database marks every spare gate, tie and
+       tie net dont_touch again. The bench reads ``RECORD`` after every probe step.
+     - ``flow/cluster/metal_final.tcl`` (220 spare cells marked); the 2.1 bench.
+
+The review's last point, that ``make signoff`` grows to about four hours, is answered by
+running two of its steps side by side under ``make -j2``.

@@ -417,13 +417,25 @@ with the ECO (figures in the run record of the 2.1 ECO).
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both grades, each from its own final layouts, into a
-folder of its own: ``build/handoff/1.1/`` from the ECO partition and the 1.0 top, and
-``build/handoff/2.0/`` from the 2.0 layouts. Each holds one folder a level, the timing table
-of the cluster's views (``view_timing.rst``) and a manifest of SHA-256 hashes. The level
-folders of 2.0 also hold the list of spare cells (``spare_cells.csv``), and their
-constraints are the 2.0 files (``opu_cluster_1ghz.sdc``, ``opu_cluster_1ghz_shift.sdc`` and
-``opu_partition_1ghz.sdc``).
+``make handoff`` gathers the views of every grade, each from its own final layouts, into a
+folder of its own: ``build/handoff/1.1/`` from the ECO partition and the 1.0 top,
+``build/handoff/2.0/`` from the 2.0 layouts and ``build/handoff/2.1/`` from the 2.1 top and
+the 2.0 partition. Each holds one folder a level, the timing table of the cluster's views
+(``view_timing.rst``) and a manifest of SHA-256 hashes. The level folders of 2.0 and 2.1
+also hold the list of spare cells (``spare_cells.csv``), in which 2.1 marks the spares it
+uses, and the 2.1 top's folder holds the change list of the metal revision
+(``changes.csv``: the edited pins, and the nets routed again with their layers before and
+after).
+
+The project's own constraints find the port budgets' reference register at run time, with a
+helper that only the sign-off installation has. The hand-off therefore holds one SDC for each
+level, mode and corner (``opu_cluster_func_SS.sdc`` to ``opu_partition_shift_FF.sdc``), each
+with that corner's register written in by name. ``make handoff`` writes them from a timing
+session of the project's constraints at each corner, loads each in a session that reads only
+the hand-off folder and the kit's libraries, and requires its port slacks to equal the
+project's within 0.1 ps. Read the SDC of the corner that is being timed: with another corner's
+register the fill inputs' hold at FF read -7.9 ps in 1.1, where its own reads +6.1 ps (the
+check's bad case, with the SS register in the FF file).
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +462,8 @@ constraints are the 2.0 files (``opu_cluster_1ghz.sdc``, ``opu_cluster_1ghz_shif
      - ``opu_cluster.spef``
      - ASAP7 has one set of extraction rules, so one SPEF serves every corner.
    * - Constraints
-     - ``opu_cluster.sdc``, ``opu_cluster_shift.sdc``
-     - Modes ``func`` and ``shift``
+     - ``opu_cluster_func_SS.sdc`` and the other five of each mode and corner
+     - Modes ``func`` and ``shift`` at SS, TT and FF, each standing alone
 
 The partition's folder holds the same views of ``opu_partition``, for a team that times
 the cluster flat.

@@ -244,3 +244,14 @@ metal-partition-same: metal
 	@if cmp -s $(METAL_PARTITION)/final/opu_partition.def $(METAL_BAD)/opu_partition.def; then \
 		echo "the comparison passed a partition with a moved cell"; exit 1; fi
 	@echo "refused: $(METAL_BAD)/opu_partition.def, one cell moved"; rm -f $(METAL_BAD)/opu_partition.def
+
+# COMMITTED PICTURE OF RELEASE 2.1
+# runs/images/metal_eco_2.1.png is made by this target from the build: the 2.1 top with the
+# cells that the metal change rewired marked.
+.PHONY: release-pictures-2.1
+METAL_PICTURE_PATTERN := ^(_27157_|_28488_|spare_g10_nor1|spare_g10_nand1)$$
+
+release-pictures-2.1: metal
+	python3 scripts/eco_picture.py --def $(METAL_CLUSTER)/final/opu_cluster.def $(SPARE_PICTURE_LEFS:%=--lef %) \
+		--lef $(METAL_PARTITION)/views/opu_partition.lef --pattern '$(METAL_PICTURE_PATTERN)' --scale 2 \
+		--out runs/images/metal_eco_2.1.png

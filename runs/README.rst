@@ -232,3 +232,25 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows)
      - 26,160 and 17,585 cells by synthesis; 31,327 and 30,265 placed
+   * - ``m01-metal-eco-2.1``
+     - top
+     - release 2.1 in metal on the final 2.0 top: six register inputs found and proved
+       against the 2.1 synthesis, one gate input rewired and two spare gates used, nine nets
+       routed on M1 to M3 with every other wire held
+     - -1.1 (the flow's final report, the same as 2.0's; sign-off in m02)
+     - -1.1
+     - +5.1 (flow's report, as 2.0's)
+     - 0
+     - 0 router violations, 0 wiring faults
+     - 0 cells added, removed, moved or resized
+   * - ``m02-metal-signoff-2.1``
+     - both
+     - first sign-off of the 2.1 levels with --record (rows not committed): top SIGNOFF
+       PASS with frozen 16 of 16; partition SIGNOFF OPEN, its frozen check stopped by the
+       tool on an unchanged layout
+     - +27.5 partition, +12.3 top (sign-off)
+     - 0
+     - +8.4 partition, +5.3 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows)
+     - 9 nets rerouted at the top
