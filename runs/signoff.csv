@@ -27,6 +27,20 @@ opu_cluster-1ghz,setup_slack_ns,0.012296
 opu_cluster-1ghz,synth_cells,17585
 opu_cluster-1ghz,timed_endpoints,31685
 opu_cluster-1ghz,wire_length_um,218403
+opu_cluster-1ghz-metal,bench_lane_row_cycles,1024
+opu_cluster-1ghz-metal,cell_area_um2,4152.79
+opu_cluster-1ghz-metal,core_area_um2,195300
+opu_cluster-1ghz-metal,die_area_um2,195537
+opu_cluster-1ghz-metal,excepted_endpoints,634
+opu_cluster-1ghz-metal,exceptions,18
+opu_cluster-1ghz-metal,hold_slack_ns,0.005267
+opu_cluster-1ghz-metal,max_delays_ns,1
+opu_cluster-1ghz-metal,period_ns,1
+opu_cluster-1ghz-metal,power_mw,134.523
+opu_cluster-1ghz-metal,setup_slack_ns,0.012296
+opu_cluster-1ghz-metal,synth_cells,17634
+opu_cluster-1ghz-metal,timed_endpoints,31685
+opu_cluster-1ghz-metal,wire_length_um,218451
 opu_cluster-eco,bench_lane_row_cycles,1024
 opu_cluster-eco,cell_area_um2,3652.86
 opu_cluster-eco,core_area_um2,195300
@@ -69,6 +83,20 @@ opu_partition-1ghz,setup_slack_ns,0.027487
 opu_partition-1ghz,synth_cells,26160
 opu_partition-1ghz,timed_endpoints,29860
 opu_partition-1ghz,wire_length_um,217274
+opu_partition-1ghz-metal,bench_lane_row_cycles,1024
+opu_partition-1ghz-metal,cell_area_um2,5145.91
+opu_partition-1ghz-metal,core_area_um2,20019.4
+opu_partition-1ghz-metal,die_area_um2,20672.4
+opu_partition-1ghz-metal,excepted_endpoints,756
+opu_partition-1ghz-metal,exceptions,8
+opu_partition-1ghz-metal,hold_slack_ns,0.008405
+opu_partition-1ghz-metal,max_delays_ns,1
+opu_partition-1ghz-metal,period_ns,1
+opu_partition-1ghz-metal,power_mw,16.137
+opu_partition-1ghz-metal,setup_slack_ns,0.027487
+opu_partition-1ghz-metal,synth_cells,26160
+opu_partition-1ghz-metal,timed_endpoints,29860
+opu_partition-1ghz-metal,wire_length_um,217274
 opu_partition-eco,bench_lane_row_cycles,1024
 opu_partition-eco,cell_area_um2,4971.69
 opu_partition-eco,core_area_um2,20019.4
