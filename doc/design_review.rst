@@ -441,4 +441,6 @@ the runs named below come from ``m01-metal-eco-2.1`` and ``m02-metal-signoff-2.1
      - ``flow/cluster/metal_final.tcl`` (220 spare cells marked); the 2.1 bench.
 
 The review's last point, that ``make signoff`` grows to about four hours, is answered by
-running two of its steps side by side under ``make -j2``.
+running two sign-off runs side by side under ``make -j2``. In ``r07`` the grades' own checks
+also ran side by side, and with a release run started beside them the memory ran out and the
+1.1 top's sign-off was killed; the own checks now run one grade at a time.

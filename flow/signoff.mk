@@ -10,18 +10,22 @@ SIGNOFF_FLAGS_1.1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2.0 ?= $(SIGNOFF_FLAGS)
 
 # make signoff builds 1.0 as the ECO's start, the 1.1 ECO, release 2.0 and the 2.1 change on it,
-# and then signs off each grade with its own checks. With make -j2 two of these steps run side by
-# side, so that at most two top-level sign-offs, or one and a grade's own checks, share the
+# and signs off each grade. With make -j2 two sign-off runs go side by side. The own checks of
+# the grades then run one grade at a time: their flat timing opens four sessions of about 4 GB,
+# and in r07 two grades' checks beside a top-level sign-off and a release run ran out of
 # memory. 2.1's clock and flat timing figures are then compared with 2.0's. Release 1.0 stays
 # buildable and can be signed off again with signoff-1.0.
-.PHONY: signoff-grades
+.PHONY: signoff-runs
 signoff:
 	$(MAKE) --no-print-directory eco speed
 	$(MAKE) --no-print-directory metal
-	$(MAKE) --no-print-directory signoff-grades
+	$(MAKE) --no-print-directory signoff-runs
+	$(MAKE) --no-print-directory -j1 eco-own-checks
+	$(MAKE) --no-print-directory -j1 speed-own-checks
+	$(MAKE) --no-print-directory -j1 metal-own-checks
 	$(MAKE) --no-print-directory metal-compare
 
-signoff-grades: signoff-eco signoff-1ghz signoff-metal
+signoff-runs: signoff-eco-cluster signoff-1ghz-cluster signoff-metal-cluster
 
 signoff-1.0: signoff-partition signoff-cluster own-checks
 
