@@ -254,3 +254,16 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows)
      - 9 nets rerouted at the top
+   * - ``r07-release-2.1``
+     - both
+     - make signoff from a clean checkout with --record for 2.1 (stopped by the kernel's
+       out-of-memory kill of the 1.1 top's sign-off; the 1.1 top, its own checks and the
+       comparison with 2.0 finished by hand in the clone), then --release on both 2.1 levels:
+       top SIGNOFF PASS both times, partition SIGNOFF OPEN and its release run FAIL on the
+       tool's frozen refusal; 1.1 and 2.0 PASS against their records
+     - +27.5 partition, +12.3 top (sign-off)
+     - 0
+     - +8.4 partition, +5.3 top (sign-off)
+     - 0
+     - 0 (47 of 231 and 396 of 1,980 windows)
+     - 9 nets rerouted at the top; 2.1 layouts byte-identical to m01's

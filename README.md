@@ -2,7 +2,8 @@
 
 Tupira-OPU is the near-bank AdamW update cluster of an HBM4 training-PIM base die: eight
 copies of one hardened partition (`opu_partition`) under a shared top (`opu_cluster`), in
-ASAP7, at 850 MHz (release 1.1) and 1.0 GHz (release 2.0). Each partition stages DRAM row bursts of weight, gradient and both
+ASAP7, at 850 MHz (release 1.1) and 1.0 GHz (release 2.1, a metal-only revision of 2.0).
+Each partition stages DRAM row bursts of weight, gradient and both
 moments in eight 256x64 SRAMs, runs them through a pipelined AdamW lane with BF16
 multiplies, FP32 adds and stochastic rounding, and streams the results back. The top
 decodes the PIM controller's commands, derives the bias-corrected learning rate and
@@ -12,12 +13,104 @@ carries the parameter set to the partitions over a register ring.
 
 The project has two products, both built by make from this repository:
 
-- **Release 2.0**, the 1.0 GHz speed grade: the 1.1 function at `core_clk` 1.000 ns at SS
-  0.63 V 100 C, on a new base implemented at both levels from synthesis, with spare cells at
-  both levels for later metal-only fixes. It is cycle-identical to 1.1 at the cluster ports.
+- **Release 2.1**, the 1.0 GHz product: release 2.0 with one rule of the step record
+  changed (`ERR_PARAM` is reported ahead of `ERR_FILL`) and a revision field in the head's
+  `CONFIG` [11:8], both made in metal on the final 2.0 top with existing gates and spare
+  cells. Base layers, clock tree, scan chains, pins and the partition are those of 2.0.
 - **Release 1.1**, 850 MHz: the 1.0 databases with the gradient-guard ECO (tag `v1.1`).
 
-## Release 2.0 (1.0 GHz)
+Release 2.0, the 1.0 GHz speed grade built from synthesis (tag `v2.0`), stays buildable as
+2.1's start and is signed off again against its record by `make signoff`.
+
+## Release 2.1 (1.0 GHz, metal-only revision of 2.0)
+
+![Cells of the 2.1 change at the spine's west end](runs/images/metal_eco_2.1.png)
+
+The picture (`make release-pictures-2.1`) marks the four cells that the change rewired.
+
+State from run `r07-release-2.1` (a clean clone of f1b0d67 with an empty build folder):
+
+- From a clean clone of f1b0d67 with an empty build folder, `make -j2 signoff
+  SIGNOFF_JOBS=7 SIGNOFF_FLAGS_2.1=--record` built 1.0, the 1.1 ECO, 2.0 and the 2.1 metal
+  change, and signed off 2.0 against its record at both levels (SIGNOFF PASS, 28 and 29
+  checks, record 16 of 16), the 1.1 partition against its record (SIGNOFF PASS, 29 checks)
+  and both 2.1 levels with `--record`, and ran every own check of 2.0 and 2.1. The kernel
+  killed the 1.1 top's sign-off for want of memory (a release run had been started beside
+  the make call), so the call ended with status 2; the 1.1 top, 1.1's own checks and the
+  comparison with 2.0 then ran by hand in the same clone (1.1 top SIGNOFF PASS, 31 checks, record 16 of 16; 1.1's own checks and the comparison passed, each bad case refused). This is not one
+  uninterrupted `make signoff`; `make signoff` now runs the own checks one grade at a time.
+- 2.1 top (`opu_cluster-1ghz-metal`): record run SIGNOFF PASS, 30 checks; release run
+  (`--release`, record committed in fc00bc3) SIGNOFF PASS, 31 checks, record 16 of 16.
+  Frozen 16 of 16: base layers, placement, clock tree, pins, pin order, outline and V4 to M9
+  unchanged, 0 cells added, removed, moved or resized, 9 nets rerouted.
+- 2.1 partition (`opu_partition-1ghz-metal`): SIGNOFF OPEN. Every check but the frozen one
+  passes (26, with setup +27.5 ps and hold +8.4 ps, as 2.0); the frozen check and the goals
+  that only it measures are open under `tool:` rows, because sign-off will not compare a
+  layout with itself and the 2.1 partition is the 2.0 partition byte for byte. Its release
+  run fails on the same point (SIGNOFF FAIL, 28 checks passed with lock and record 16 of 16, failed only frozen and goals, which a release run does not leave open). The 2.1 partition is therefore not signed off
+  by the sign-off command; `make metal-partition-same` stands in, and the same layout is
+  signed off as 2.0's partition.
+- The 2.1 layouts of this run are byte-identical to those of `m01` and `m02`.
+- The tag `v2.1` marks the commit that completes these records.
+
+What 2.1 changes against 2.0:
+
+- Record rule. When a step ends with a framing error and a partition armed without a
+  committed parameter set, in one partition or in two, the record gives `ERR_PARAM` (5) with
+  the fill error bits [23:16] set, where 1.1 and 2.0 give `ERR_FILL` (4). Codes, format,
+  accept cycles, latencies and record timing are unchanged, and `RECORD` shows the same
+  record. The host rule that holds on every grade (after `ERR_FILL`, read each partition's
+  STATUS bit 4 before resending) and the handling of mixed releases are in the interface and
+  the integration notes.
+- Revision. The head's `CONFIG` reads 1 in [11:8] (0 in 1.1 and 2.0).
+- Sources. `metal/rtl.patch` on the 2.0 sources, and `metal/bench.patch` for the bench,
+  the model and the unit benches, applied by make in `build/metal/src`.
+- Metal change (`m01-metal-eco-2.1`). `make metal` synthesizes the 2.1 top with the 2.0
+  settings, finds the six register inputs that differ from 2.0 (bit 0 of the record code in
+  the status queue and last record, bit 8 of the head's read data), and proves each against
+  the 2.1 synthesis after the edit. The step code's gate `_27157_` takes the parameter net
+  on both inputs. Two spare gates of group `g10` (`spare_g10_nor1`, `spare_g10_nand1`, 10.1
+  and 11.9 um from the logic they join) and the bit's old inverter form the `CONFIG`
+  select. No cell is added, removed, moved or resized, and no spare flop is used.
+- Masks. Nine nets were routed again, on M1 to M3, with every other wire held as it was.
+  Three of them lose one short M4 segment and two V3 vias each that 2.0 had, so the masks
+  that change are M1, V1, M2, V2, M3, V3 and M4; V4 and M5 up are unchanged, as the frozen
+  check confirms. The change list is in the hand-off (`changes.csv`).
+- Hand-off. Every grade's hand-off now has one SDC for each level, mode and corner, with
+  that corner's reference register written in, checked alone against the project's
+  constraints (design review MR-05).
+
+### Targets of release 2.1
+
+Measured on the 2.1 layouts of `r07-release-2.1`; 2.0 from `r06-release-2.0`.
+
+| Target | Limit | Measured (2.1) | 2.0 | Run |
+| --- | --- | --- | --- | --- |
+| `core_clk` period | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals |
+| Setup at SS, top (partitions by their views) | >= +11.3 ps (2.0 less 1 ps) | +12.3 ps | +12.3 ps | `opu_cluster-1ghz-metal` |
+| Hold, top, every corner | >= +4.3 ps (2.0 less 1 ps) | +5.3 ps at FF | +5.3 ps | `opu_cluster-1ghz-metal` |
+| Setup at SS, partition | >= +26.5 ps | +27.5 ps | +27.5 ps | `opu_partition-1ghz-metal` |
+| Hold, partition, every corner | >= +7.4 ps | +8.4 ps at FF | +8.4 ps | `opu_partition-1ghz-metal` |
+| Cells added, removed, moved, resized, top | 0 | 0, 0, 0, 0 | | sign-off frozen |
+| Nets rerouted, top | <= 9 (the ECO's list) | 9, on M1 to M3 | | sign-off frozen |
+| Frozen: base layers, placement, clock tree, pins, pin order, outline, V4 to M9, top | unchanged | 0 changes (16 of 16) | | sign-off frozen |
+| Partition unchanged | DEF and GDS equal to 2.0's | equal (sign-off's frozen check cannot judge it, see open items) | | `make metal-partition-same` |
+| Top port registers from the mean | <= 50 ps | 42.1 ps at SS | 42.1 ps | sign-off clocks |
+| Clock insertion and skew, all `core_clk` flops, SS / TT / FF | equal to 2.0's | 428.9 / 350.5 / 310.2 ps, skew 82.8 / 78.1 / 79.5 ps | the same | `make metal-compare` |
+| Flat timing, both levels, both modes, SS and FF | within 1 ps of 2.0's | setup +4.7 ps (func SS), hold +2.8 ps (func FF), 0 unconstrained | +5.3, +2.8 | `make metal-compare` |
+| Static IR, top and partition share at 1.0 x | <= 1.6%, <= 0.8% | 0.57%, 0.60% | 0.57%, 0.60% | sign-off ir |
+| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.28%, VSS 1.45% | the same | `make levels` |
+| Peak power, cluster, at TT | | 134.5 mW | 134.5 mW | sign-off power |
+| Lane latency, reset, scan shift | as 2.0 | 31 cycles; 0 faults in 1,001,140 checks; 72 of 72 chains, 61,970 flops | the same | own checks |
+| Record rows reached by the 2.1 bench | every row | neither 43, framing only 7, parameter only 1, both 2 | | `make bench-metal` |
+| Hand-off SDCs, every grade | each alone within 0.1 ps of the project's | 12 of 12 for 1.1, 2.0 and 2.1, 0.000 ps | | `make handoff` |
+| Router violations, DRC | 0 | 0 and 0; the 7 windows that hold an edit all drawn | 0 and 0 | sign-off, `make metal-drc-windows` |
+
+
+## Release 2.0 (1.0 GHz, 2.1's start)
+
+Release 2.0 is the base of 2.1 and is built and signed off again by `make signoff`, held
+to its own record. Its section below is that of its release.
 
 ![Routed 2.0 cluster](runs/images/cluster_route_2.0.png)
 
@@ -166,6 +259,48 @@ included: eight partitions of 29,410 and a top of 23,815 (`r04-release-1.1`).
 
 ## What is closed and what is open
 
+Closed, release 2.1:
+- Specification, interface, integration notes and design review of release 2.1, with the
+  review findings MR-01 to MR-05 each covered by a test or run.
+- The metal-only change on the final 2.0 top (`m01`): every changed register input proved
+  against the 2.1 synthesis, no cell added, removed, moved or resized, nine nets routed on
+  M1 to M3 with every other wire held, checked by the splice and by sign-off's frozen check.
+- The 2.1 top signed off from a clean checkout (`r07`): SIGNOFF PASS with `--record` and
+  with `--release` on the same layouts, setup and hold equal to 2.0's, every own check of
+  2.1 passing with its bad case refused, clock figures equal to 2.0's and flat timing within
+  0.6 ps of them.
+- The 2.1 bench on the RTL of 2.1, 2.0 and 1.1 and on the 2.1 netlist, with every row of the
+  record table reached and the revision read on every grade; its bad cases (2.1 expectations
+  on 2.0, and the 2.1 RTL with the 2.0 step code) refused.
+- Hand-off SDCs that stand alone for every grade, one for each level, mode and corner, each
+  checked alone against the project's constraints, with both bad cases refused.
+- CI (`.ci/run`, now with the function checks on the 2.1 sources and the 2.1 bench on every
+  grade's RTL) passed on a clean clone of c7c0884 with only the system paths and an empty
+  HOME in 17 min 41 s.
+
+Open, release 2.1:
+- The 2.1 partition's frozen check: sign-off stops with "frozen.start is the final layout
+  itself", since the 2.1 partition is the 2.0 partition byte for byte. The check and the
+  five goals that only it measures (cells added, removed, moved, resized, nets rerouted) are
+  open under `tool:` rows in `signoff/pending`, so that level's verdict is SIGNOFF OPEN and
+  its `--release` run cannot pass. `make metal-partition-same` (DEF and GDS equal to 2.0's,
+  with a bad case) stands in. Every other check of the 2.1 partition passes.
+- Three rerouted nets lose one short M4 segment and two V3 vias each, so M4 and V3 change
+  too; the frozen layers start at V4. A later pass could keep the wiring of a net whose pins
+  did not change.
+- Flat timing of 2.1 reads three `func` SS figures 0.6 ps under 2.0's, within the 1 ps
+  allowed; the cause (likely the flat check's reference register) was not traced.
+- No drawn sign-off mutant touched the changed step code; the precedence mutant is the
+  bench's own bad case. The netlist bench runs without cell delays.
+- The clean-checkout run `r07` stopped when the 1.1 top's sign-off was killed for want of
+  memory; the rest ran by hand in the same clone. One uninterrupted `make signoff` of all
+  grades, in its new form with the own checks one grade at a time, has not been run. The
+  2.1 partition's sign-off is OPEN and its `--release` run fails, both on the frozen check
+  above.
+- Everything listed as open for 2.0 below holds for 2.1, whose base it is: top hold +5.3 ps
+  under its +5.8 ps aim, partition hold +8.4 ps under +10 ps, the second write-back entry,
+  spare flops off the scan chains, sampled DRC, the abstract SRAM.
+
 Closed, release 2.0:
 - Specification, interface, integration notes and design review (`doc/`) of release 2.0,
   with the review findings SG-01 to SG-05 each covered by a test or run.
@@ -258,12 +393,15 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests of 1.0, 1.1 and 2.0, function checks with mutants at both levels on the 2.0 source, lock and design of every configuration, the 2.0 partition flow through placement with its gate, floorplan and scan check, equivalence, early sign-off, each also refusing its bad case |
+| `make ci` | The test command: model tests of 1.0, 1.1 and 2.1, function checks with mutants at both levels on the 2.1 source, the 2.1 bench on the RTL of every grade, lock and design of every configuration, the 2.0 partition flow through placement with its gate, floorplan and scan check, equivalence, early sign-off, each also refusing its bad case |
 | `make partition`, `make cluster` | 1.0 partition and top from RTL to GDS and views (the 1.1 ECO's start) |
 | `make eco` | Release 1.1: the patched sources, their synthesis, the ECO stage on the 1.0 partition, its fill, GDS and views, and the top's GDS and views with them |
 | `make speed` | Release 2.0: the 2.0 sources (`speed/rtl.patch` on the 1.1 sources) and both levels from synthesis to GDS and views, with pictures |
-| `make handoff` | Each grade's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, in `build/handoff/1.1` and `build/handoff/2.0` (with `spare_cells.csv`), after the LEF pin check |
-| `make signoff` | 1.0, the 1.1 ECO and 2.0, then the sign-off command and own checks of 1.1 and then of 2.0; `SIGNOFF_FLAGS`, `SIGNOFF_FLAGS_1.1` and `SIGNOFF_FLAGS_2.0` pass `--record` or `--release` through (`make signoff-1.0` for release 1.0) |
+| `make metal` | Release 2.1: the 2.1 sources, their synthesis, the metal-only ECO on the final 2.0 top with its proof, the routing of its nets with every other wire held, and the 2.1 database, views and GDS |
+| `make handoff` | Each grade's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC for each level, mode and corner, checked alone, in `build/handoff/1.1`, `2.0` and `2.1` (with `spare_cells.csv`, and `changes.csv` for 2.1), after the LEF pin check |
+| `make signoff` | 1.0, the 1.1 ECO, 2.0 and 2.1, then the sign-off command and own checks of each grade, two steps side by side under `make -j2`, and 2.1's clock and flat timing against 2.0's; `SIGNOFF_FLAGS`, `SIGNOFF_FLAGS_1.1`, `SIGNOFF_FLAGS_2.0` and `SIGNOFF_FLAGS_2.1` pass `--record` or `--release` through (`make signoff-1.0` for release 1.0) |
+| `make signoff-metal`, `make metal-own-checks` | The 2.1 sign-off of both levels and the own checks on the 2.1 layouts |
+| `make bench-metal-releases`, `make bench-metal-gate` | The 2.1 bench on the RTL of 2.1, 2.0 and 1.1, and on the 2.1 netlist |
 | `make signoff-1ghz`, `make speed-own-checks` | The 2.0 sign-off of both levels and the own checks on the 2.0 layouts |
 | `make bench-offgrid` | The locked bench at a core period of 0.9935 ns, off the ring clock's grid (evidence beside sign-off) |
 | `make release-pictures-2.0` | The committed 2.0 pictures in `runs/images` |
@@ -275,6 +413,7 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
 | `eco/` | Release 1.1 as patches of the RTL, and of the bench and models |
 | `speed/` | Release 2.0's patch of the 1.1 RTL for speed |
+| `metal/` | Release 2.1's patches of the 2.0 RTL, and of the bench and models |
 | `sim/` | Simulation models of the SRAM macro and the clock gate cell |
 | `tb/` | Self-checking testbench of `opu_cluster`, release 1.0 |
 | `model/` | Bit-exact reference model in Python |
