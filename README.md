@@ -43,9 +43,9 @@ State from run `r07-release-2.1` (a clean clone of f1b0d67 with an empty build f
   (`--release`, record committed in fc00bc3) SIGNOFF PASS, 31 checks, record 16 of 16.
   Frozen 16 of 16: base layers, placement, clock tree, pins, pin order, outline and V4 to M9
   unchanged, 0 cells added, removed, moved or resized, 9 nets rerouted.
-- 2.1 partition (`opu_partition-1ghz-metal`): SIGNOFF OPEN. Every check but the frozen one
-  passes (26, with setup +27.5 ps and hold +8.4 ps, as 2.0); the frozen check and the goals
-  that only it measures are open under `tool:` rows, because sign-off will not compare a
+- 2.1 partition (`opu_partition-1ghz-metal`): SIGNOFF OPEN. Every check but the frozen one and the goals
+  that it measures passes (26, with setup +27.5 ps and hold +8.4 ps, as 2.0); these are
+  open under `tool:` rows, because sign-off will not compare a
   layout with itself and the 2.1 partition is the 2.0 partition byte for byte. Its release
   run fails on the same point (SIGNOFF FAIL, 28 checks passed with lock and record 16 of 16, failed only frozen and goals, which a release run does not leave open). The 2.1 partition is therefore not signed off
   by the sign-off command; `make metal-partition-same` stands in, and the same layout is
