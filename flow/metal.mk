@@ -148,7 +148,7 @@ signoff-metal-partition: partition-1ghz metal-sources
 	signoff run signoff/opu_partition_1ghz_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_2.1) \
 		--out $(SIGNOFF_OUT)/opu_partition-1ghz-metal
 
-signoff-metal-cluster: metal signoff-metal-partition
+signoff-metal-cluster: metal signoff-metal-partition signoff-1ghz-partition
 	signoff run signoff/opu_cluster_1ghz_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_2.1) \
 		--out $(SIGNOFF_OUT)/opu_cluster-1ghz-metal
 

@@ -10,8 +10,11 @@ synth = "build/opu_cluster_1ghz/synth/opu_cluster.v"
 def = "build/opu_cluster_1ghz/final/opu_cluster.def"
 gds = "build/opu_cluster_1ghz/final/opu_cluster.gds"
 
+# The levels check reads the 2.0 partition's own sign-off, named here, since sign-off otherwise
+# takes the newest run on the same GDS and RTL, and the 2.1 partition's may be newer.
 [[macro]]
 name = "opu_partition"
+report = "build/signoff/opu_partition-1ghz/report.json"
 lef = "build/opu_partition_1ghz/views/opu_partition.lef"
 gds = "build/opu_partition_1ghz/final/opu_partition.gds"
 lib = { slow = "build/opu_partition_1ghz/views/opu_partition_SS.lib", typical = "build/opu_partition_1ghz/views/opu_partition_TT.lib", fast = "build/opu_partition_1ghz/views/opu_partition_FF.lib" }

@@ -11,8 +11,13 @@ synth = "build/opu_cluster_metal/synth/opu_cluster.v"
 def = "build/opu_cluster_metal/final/opu_cluster.def"
 gds = "build/opu_cluster_metal/final/opu_cluster.gds"
 
+# The partition is the 2.0 partition, so the levels check reads the 2.0 partition's sign-off,
+# which judged this GDS and RTL. Named here, since sign-off otherwise takes the newest run on
+# them, and the 2.1 partition's run (open only on its frozen check, see signoff/pending) may be
+# newer.
 [[macro]]
 name = "opu_partition"
+report = "build/signoff/opu_partition-1ghz/report.json"
 lef = "build/opu_partition_1ghz/views/opu_partition.lef"
 gds = "build/opu_partition_1ghz/final/opu_partition.gds"
 lib = { slow = "build/opu_partition_1ghz/views/opu_partition_SS.lib", typical = "build/opu_partition_1ghz/views/opu_partition_TT.lib", fast = "build/opu_partition_1ghz/views/opu_partition_FF.lib" }
