@@ -443,4 +443,7 @@ the runs named below come from ``m01-metal-eco-2.1`` and ``m02-metal-signoff-2.1
 The review's last point, that ``make signoff`` grows to about four hours, is answered by
 running two sign-off runs side by side under ``make -j2``. In ``r07`` the grades' own checks
 also ran side by side, and with a release run started beside them the memory ran out and the
-1.1 top's sign-off was killed; the own checks now run one grade at a time.
+1.1 top's sign-off was killed; the own checks now run one grade at a time. In ``r08``, with the own
+checks one grade at a time, ``make signoff`` ran 222 minutes up to its last step, where the
+disk filled: two DRC draws started beside it and an old clone took the space, and the last
+step ran again by hand.

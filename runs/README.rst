@@ -267,3 +267,18 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (47 of 231 and 396 of 1,980 windows)
      - 9 nets rerouted at the top; 2.1 layouts byte-identical to m01's
+   * - ``r08-release-2.1``
+     - both
+     - make signoff from a clean checkout of cc99c2f, every run held to its record (stopped
+       after 222 minutes in its last step by a full disk; the 2.1 own checks and the
+       comparison with 2.0 ran again in the clone); both 1.0 GHz tops OPEN on levels in the
+       make call, which read the 2.1 partition's run, until 30aef0f named the 2.0
+       partition's; then in the clone: 2.0 top SIGNOFF PASS, 2.1 top --release SIGNOFF
+       PASS, 2.1 partition --release FAIL on the tool's frozen refusal; 1.1 PASS at both
+       levels and 2.0 partition PASS in the make call
+     - +27.5 partition, +12.3 top (sign-off)
+     - 0
+     - +8.4 partition, +5.3 top (sign-off)
+     - 0
+     - 0 (sign-off draw 396 of 1,980 top windows; seeds 2 and 3 as evidence, 396 each)
+     - 9 nets rerouted at the top; every layout byte-identical to the development build's
