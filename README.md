@@ -303,6 +303,10 @@ Open, release 2.1:
   open under `tool:` rows in `signoff/pending`, so that level's verdict is SIGNOFF OPEN and
   its `--release` run cannot pass. `make metal-partition-same` (DEF and GDS equal to 2.0's,
   with a bad case) stands in. Every other check of the 2.1 partition passes.
+- The 2.1 top's levels check reads the 2.0 partition's sign-off run (named in its
+  configuration since 30aef0f), which judged the same GDS and RTL and passed, and not the
+  2.1 partition's, which is OPEN on the frozen check above. The 2.1 top's PASS therefore
+  rests on the 2.0 partition's sign-off for the block inside it.
 - Three rerouted nets lose one short M4 segment and two V3 vias each, so M4 and V3 change
   too; the frozen layers start at V4. A later pass could keep the wiring of a net whose pins
   did not change.
