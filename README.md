@@ -64,7 +64,7 @@ layout input):
 - Every final DEF and GDS of 1.0, 1.1, 2.0 and 2.1 in this run is byte-identical to the
   development build's, where `m01` made the 2.1 top; the six files compared with `r07`'s
   clone (2.1 top DEF and GDS, 2.0 partition DEF and GDS, 2.0 and 1.1 top GDS) are too.
-- The tag `v2.1` marks the commit that adds the `r08` records. It was on 72a289a, which
+- The tag `v2.1` marks the commit that completes the `r08` records and this README. It was on 72a289a, which
   completed the `r07` records, and moved because 30aef0f changes the tops' sign-off
   configurations; no layout input changed between the two.
 
