@@ -446,4 +446,5 @@ also ran side by side, and with a release run started beside them the memory ran
 1.1 top's sign-off was killed; the own checks now run one grade at a time. In ``r08``, with the own
 checks one grade at a time, ``make signoff`` ran 222 minutes up to its last step, where the
 disk filled: two DRC draws started beside it and an old clone took the space, and the last
-step ran again by hand.
+step ran again by hand. In ``r09``, with 91 GB of free disk and nothing heavy beside it before its last 14 minutes, ``make signoff`` ran to
+its end in 4 h 27 min with status 0.

@@ -282,3 +282,16 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (sign-off draw 396 of 1,980 top windows; seeds 2 and 3 as evidence, 396 each)
      - 9 nets rerouted at the top; every layout byte-identical to the development build's
+   * - ``r09-release-2.1``
+     - both
+     - one uninterrupted make signoff from a clean checkout of cd312cc (status 0, 4 h 27 min),
+       every run held to its record: 1.1 and 2.0 SIGNOFF PASS at both levels, 2.1 top
+       SIGNOFF PASS, 2.1 partition OPEN on the tool's frozen refusal, every own check of
+       every grade passing; then --release on both 2.1 levels in the clone: top SIGNOFF PASS, partition FAIL on
+       the tool's frozen refusal
+     - +27.5 partition, +12.3 top (sign-off)
+     - 0
+     - +8.4 partition, +5.3 top (sign-off)
+     - 0
+     - 0 (sign-off draw 396 of 1,980 top windows, the 7 edit windows among them)
+     - 9 nets rerouted at the top; every layout byte-identical to the development build's

@@ -28,45 +28,35 @@ Release 2.0, the 1.0 GHz speed grade built from synthesis (tag `v2.0`), stays bu
 
 The picture (`make release-pictures-2.1`) marks the four cells that the change rewired.
 
-State from run `r08-release-2.1` (layouts from a clean clone of cc99c2f with an empty build
-folder; the runs after the stop at 30aef0f in the same clone, a commit that changed no
-layout input):
+State from run `r09-release-2.1` (a clean clone of cd312cc, the commit tagged `v2.1`, with
+an empty build folder):
 
-- From a clean clone of cc99c2f, one call of `make -j2 signoff SIGNOFF_JOBS=7` built 1.0,
-  the 1.1 ECO, 2.0 and the 2.1 metal change, and ran all six sign-off runs, each held to its
-  grade's committed record, and the own checks of 1.1 and 2.0. Its last step, the own checks
-  of 2.1, stopped after 222 minutes with status 2 when the disk filled while the 2.1
-  hand-off was copied: two further DRC draws started beside it, and an older clone left on
-  the disk, took the space. The 2.1 own checks and the comparison with 2.0 then ran again
-  in the same clone (`make -j1 metal-own-checks` and `make metal-compare`, 49 minutes,
-  status 0: every check passed and every bad case was refused). So this is, again, not one uninterrupted `make signoff`.
-- In the make call, both partitions of 1.1 and 2.0 and the 1.1 top gave SIGNOFF PASS (2.0
-  partition 29 checks, 1.1 partition 30, 1.1 top 31, record 16 of 16 each). Both 1.0 GHz
-  tops gave SIGNOFF OPEN on their levels check alone: sign-off took the newest partition run
-  on the same GDS and RTL, which was the 2.1 partition's (open on its frozen check only).
-  30aef0f names the 2.0 partition's report in both tops' configurations; the 2.1 top's
-  partition is that partition. In the same clone, on the make call's layouts, the 2.0 top
-  then gave SIGNOFF PASS (30 checks, record 16 of 16).
-- 2.1 top (`opu_cluster-1ghz-metal`): release run (`--release`) SIGNOFF PASS, 31 checks,
-  lock 43 files, record 16 of 16. Frozen 16 of 16: base layers, placement, clock tree,
-  pins, pin order, outline and V4 to M9 unchanged, 0 cells added, removed, moved or
-  resized, 9 nets rerouted.
-- 2.1 partition (`opu_partition-1ghz-metal`): SIGNOFF OPEN. Every check but the frozen one
-  and the five goals that it measures passes (28, lock and record 16 of 16 among them, with
-  setup +27.5 ps and hold +8.4 ps, as 2.0); these are open under `tool:` rows, because
-  sign-off will not compare a layout with itself (it compares the two DEFs' hashes), and
-  the 2.1 partition is the 2.0 partition byte for byte. Tried again with sign-off 1.6d in
-  `r08`: the same stop, and the 2.0 database as start is refused for its newer schema. Its
-  release run fails on the same point (SIGNOFF FAIL, 28 checks passed, failed only frozen
-  and goals). The 2.1 partition is therefore not signed off by the sign-off command under
-  its own name; `make metal-partition-same` stands in, and the same layout is signed off as
-  2.0's partition, the run that the 2.1 top's levels check reads.
+- One call of `make -j2 signoff SIGNOFF_JOBS=7` ended with status 0 after 4 h 27 min. It
+  built 1.0, the 1.1 ECO, 2.0 and the 2.1 metal change, ran all six sign-off runs, each
+  held to its grade's committed record, ran every own check of 1.1, 2.0 and 2.1 one grade
+  at a time, and compared 2.1's clock and flat timing figures with 2.0's. Every own check
+  passed and every bad case was refused.
+- In that call, 1.1 and 2.0 gave SIGNOFF PASS at both levels (1.1 partition 30 checks, top
+  31; 2.0 partition 29, top 30; record 16 of 16 each), and so did the 2.1 top
+  (`opu_cluster-1ghz-metal`, 31 checks, record 16 of 16). Frozen 16 of 16: base layers,
+  placement, clock tree, pins, pin order, outline and V4 to M9 unchanged, 0 cells added,
+  removed, moved or resized, 9 nets rerouted.
+- 2.1 top release run (`--release`), same clone and layouts: SIGNOFF PASS, 31 checks,
+  lock 43 files, frozen 16 of 16, goals 9 of 9, record 16 of 16.
+- 2.1 partition (`opu_partition-1ghz-metal`): SIGNOFF OPEN in the call. Every check but the
+  frozen one and the five goals that it measures passes (28, lock and record 16 of 16 among
+  them, with setup +27.5 ps and hold +8.4 ps, as 2.0); these are open under `tool:` rows,
+  because sign-off will not compare a layout with itself (it compares the two DEFs'
+  hashes), and the 2.1 partition is the 2.0 partition byte for byte. Tried again with
+  sign-off 1.6d before the `r09` call: the same stop; in `r08` the 2.0 database as start was
+  refused for its newer schema. Its release run fails on that point alone
+  (SIGNOFF FAIL, 28 checks passed, failed only frozen and goals). The 2.1 partition is therefore not signed off by the sign-off
+  command under its own name; `make metal-partition-same` stands in, and the same layout is
+  signed off as 2.0's partition, the run that the 2.1 top's levels check reads.
 - Every final DEF and GDS of 1.0, 1.1, 2.0 and 2.1 in this run is byte-identical to the
-  development build's, where `m01` made the 2.1 top; the six files compared with `r07`'s
-  clone (2.1 top DEF and GDS, 2.0 partition DEF and GDS, 2.0 and 1.1 top GDS) are too.
-- The tag `v2.1` marks the commit that completes the `r08` records and this README. It was on 72a289a, which
-  completed the `r07` records, and moved because 30aef0f changes the tops' sign-off
-  configurations; no layout input changed between the two.
+  development build's, where `m01` made the 2.1 top, as in `r07` and `r08`.
+- The tag `v2.1` marks cd312cc, the commit that this run built and signed off. Later
+  commits add only run records, excerpts and documents.
 
 What 2.1 changes against 2.0:
 
@@ -97,7 +87,7 @@ What 2.1 changes against 2.0:
 
 ### Targets of release 2.1
 
-Measured on the 2.1 layouts of `r08-release-2.1` (byte-identical to `r07`); 2.0 from `r06-release-2.0`.
+Measured on the 2.1 layouts of `r09-release-2.1` (byte-identical to `r07` and `r08`); 2.0 from `r06-release-2.0`, equal in `r09`.
 
 | Target | Limit | Measured (2.1) | 2.0 | Run |
 | --- | --- | --- | --- | --- |
@@ -119,7 +109,7 @@ Measured on the 2.1 layouts of `r08-release-2.1` (byte-identical to `r07`); 2.0 
 | Lane latency, reset, scan shift | as 2.0 | 31 cycles; 0 faults in 1,001,140 checks; 72 of 72 chains, 61,970 flops | the same | own checks |
 | Record rows reached by the 2.1 bench | every row | neither 43, framing only 7, parameter only 1, both 2 | | `make bench-metal` |
 | Hand-off SDCs, every grade | each alone within 0.1 ps of the project's | 12 of 12 for 1.1, 2.0 and 2.1, 0.000 ps | | `make handoff` |
-| Router violations, DRC | 0 | 0 and 0; the 7 windows that hold an edit all drawn; two further draws (seeds 2 and 3, evidence, not sign-off) 0, each with all 7 | 0 and 0 | sign-off, `make metal-drc-windows` |
+| Router violations, DRC | 0 | 0 and 0; the 7 windows that hold an edit all drawn; two further draws in `r08` (seeds 2 and 3, evidence, not sign-off) 0, each with all 7 | 0 and 0 | sign-off, `make metal-drc-windows` |
 
 
 ## Release 2.0 (1.0 GHz, 2.1's start)
@@ -280,13 +270,14 @@ Closed, release 2.1:
 - The metal-only change on the final 2.0 top (`m01`): every changed register input proved
   against the 2.1 synthesis, no cell added, removed, moved or resized, nine nets routed on
   M1 to M3 with every other wire held, checked by the splice and by sign-off's frozen check.
+- One uninterrupted `make -j2 signoff SIGNOFF_JOBS=7` from a clean checkout of cd312cc
+  (`r09`, status 0, 4 h 27 min): 1.1 and 2.0 SIGNOFF PASS at both levels against their
+  records, the 2.1 top SIGNOFF PASS against its record, every own check of 1.1, 2.0 and 2.1
+  passing with its bad cases refused, and 2.1's clock figures equal to 2.0's and flat timing
+  within 0.6 ps of them.
 - The 2.1 top signed off from a clean checkout: SIGNOFF PASS with `--record` and
-  `--release` in `r07`, and with `--release` again in `r08` (31 checks, record 16 of 16),
-  on layouts byte-identical in both runs, setup and hold equal to 2.0's, every own check of
-  2.1 passing with its bad case refused, clock figures equal to 2.0's and flat timing within
-  0.6 ps of them.
-- Every grade held to its record from one clean checkout (`r08`): 1.1 and 2.0 at both
-  levels SIGNOFF PASS (the 2.0 top after the levels fix, on the make call's layouts).
+  `--release` in `r07`, with `--release` in `r08`, and in `r09` in the make call and with `--release` (31 checks each), on
+  layouts byte-identical in all three runs, setup and hold equal to 2.0's.
 - The 2.1 bench on the RTL of 2.1, 2.0 and 1.1 and on the 2.1 netlist, with every row of the
   record table reached and the revision read on every grade; its bad cases (2.1 expectations
   on 2.0, and the 2.1 RTL with the 2.0 step code) refused.
@@ -295,6 +286,7 @@ Closed, release 2.1:
 - CI (`.ci/run`, with the function checks on the 2.1 sources and the 2.1 bench on every
   grade's RTL) passed on a clean clone of 30aef0f with only the system paths and an empty
   HOME in 19 min 39 s, beside the 2.1 own checks (`r08`); before, on c7c0884, in 17 min 41 s.
+  CI on main at cd312cc, when it landed, passed in 17 min 22 s.
 
 Open, release 2.1:
 - The 2.1 partition's frozen check: sign-off stops with "frozen.start is the final layout
@@ -314,13 +306,9 @@ Open, release 2.1:
   allowed; the cause (likely the flat check's reference register) was not traced.
 - No drawn sign-off mutant touched the changed step code; the precedence mutant is the
   bench's own bad case. The netlist bench runs without cell delays.
-- One uninterrupted `make signoff` of all grades has still not been run. In `r07` the 1.1
-  top's sign-off was killed for want of memory; in `r08` the disk filled during the last
-  step, the 2.1 hand-off copy, and the 2.1 own checks ran again by hand in the same clone.
-  Both stops were caused by work started beside the make call, not by the flow. In `r08`
-  both 1.0 GHz tops were also OPEN on their levels check inside the make call, until
-  30aef0f named the partition run they read; the passing runs of those tops ran after the
-  call, on its layouts.
+- `make signoff` gives the 2.1 partition SIGNOFF OPEN and exits 0 (sign-off's exit for
+  OPEN); the release runs are separate commands after it. In `r09` they started 14 minutes
+  before the call ended, beside its last own checks.
 - Everything listed as open for 2.0 below holds for 2.1, whose base it is: top hold +5.3 ps
   under its +5.8 ps aim, partition hold +8.4 ps under +10 ps, the second write-back entry,
   spare flops off the scan chains, sampled DRC, the abstract SRAM.
@@ -430,9 +418,10 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 | `make bench-offgrid` | The locked bench at a core period of 0.9935 ns, off the ring clock's grid (evidence beside sign-off) |
 | `make release-pictures-2.0` | The committed 2.0 pictures in `runs/images` |
 
-`make -j2 signoff SIGNOFF_JOBS=7` ran 222 minutes on 15 cores in `r08` up to its last step,
-and its build folder took 50 GB; give it that much free disk and about 30 GB of free memory; start nothing else heavy beside it (both
-clean-checkout runs of 2.1 were stopped by work started beside them).
+`make -j2 signoff SIGNOFF_JOBS=7` ran 4 h 27 min on 15 cores in `r09`, and its build folder
+took 40 GB (50 GB in `r08` with two further DRC draws); give it 50 GB of free disk and about
+30 GB of free memory, and start nothing else heavy beside it (the clean-checkout runs
+`r07` and `r08` were stopped by work started beside them).
 
 ## Layout of the repository
 
