@@ -38,16 +38,6 @@ to = ["u_core_rst_sync.stage0_q", "u_core_rst_sync.stage1_q"]
 reason = "reset synchronizer of the core domain"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_cmd_sequencer.bc_seed_valid", "u_cmd_sequencer.bc_c1", "u_cmd_sequencer.bc_c2", "u_cmd_sequencer.bc_decay", "u_cmd_sequencer.bc_eps_t", "u_cmd_sequencer.bc_lr_t", "u_cmd_sequencer.g_count[*].count_q", "u_cmd_sequencer.stage_seed"]
-reason = "the parameter set is held from the rise of the broadcast request until the head drops its busy level, and the head reads it only while the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_unit.rec_data"]
-reason = "the last record is held from the rise of its request until the acknowledge falls, and the head takes it on the synchronized request"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 to = ["u_core_rst_pipe.first_q", "u_core_rst_pipe.rst_out_n", "u_fill_slice*.part_valid", "u_fill_slice*.u_cg_beat.u_icg.ENA", "u_wb_slice*.wb_taken"]

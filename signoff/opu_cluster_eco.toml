@@ -1,4 +1,4 @@
-include = ["signoff/opu_cluster.limits.toml", "signoff/opu_cluster.sources.toml", "signoff/opu_cluster.modes.toml", "signoff/opu_cluster.common.toml"]
+include = ["signoff/opu_cluster.limits.toml", "signoff/opu_cluster.sources.toml", "signoff/opu_cluster.modes.toml", "signoff/opu_cluster.common.toml", "signoff/opu_cluster.broadcast_1.0.toml"]
 name = "opu_cluster-eco"
 design = "designs/opu_cluster_eco.json"
 

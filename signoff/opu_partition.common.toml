@@ -36,11 +36,6 @@ to = ["u_param_regs.u_core_level_sync.stage0_q"]
 reason = "the core reset as a level on the ring side of the commit crossing"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_param_regs.seed_tag", "u_param_regs.seed_shadow", "u_param_regs.row_count_shadow", "u_param_regs.lr_t_shadow", "u_param_regs.eps_t_shadow", "u_param_regs.decay_shadow", "u_param_regs.c1_shadow", "u_param_regs.c2_shadow"]
-reason = "shadow registers hold from their ring writes until after the commit, and the working registers take them only on a change of the synchronized commit flag"
-
-[[crossing]]
 scheme = "static"
 from = ["part_id"]
 reason = "tied to the partition index at the top"

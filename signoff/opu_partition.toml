@@ -1,4 +1,4 @@
-include = ["signoff/opu_partition.limits.toml", "signoff/opu_partition.modes.toml", "signoff/opu_partition.common.toml"]
+include = ["signoff/opu_partition.limits.toml", "signoff/opu_partition.modes.toml", "signoff/opu_partition.common.toml", "signoff/opu_partition.params_1.0.toml"]
 design = "designs/opu_partition.json"
 
 [files]
