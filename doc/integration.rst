@@ -4,12 +4,11 @@ Integration notes
 ``opu_cluster`` is placed on the base die as one hard block. It contains eight copies of the
 hardened partition ``opu_partition`` (``u_part0`` to ``u_part7``) in two rows of four, with
 the top logic in a spine between the rows and in a strip along the north and the south edge.
-``core_clk`` runs at 850 MHz (1.176 ns) in release 1.1 and at 1.0 GHz (1.0 ns) in release
-2.1, the metal revision of 2.0 that replaces it as the 1.0 GHz product, and both grades are
-signed off at SS, 0.63 V, 100 C. ``ring_clk`` runs at 100 MHz and is asynchronous to it.
-Ports, registers and protocols are given in the interface document (Tupira-OPU
-interface), and the floorplan, clocking and power plans in the specification (Tupira-OPU
-specification).
+The products are release 1.2, with ``core_clk`` at 850 MHz (1.176 ns), and release 2.2, with
+``core_clk`` at 1.0 GHz (1.0 ns), and both grades are signed off at SS, 0.63 V, 100 C.
+``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Ports, registers and
+protocols are given in the interface document (Tupira-OPU interface), and the floorplan,
+clocking and power plans in the specification (Tupira-OPU specification).
 
 Every measured figure in these notes comes from the release run ``r03-release-1.0``, which
 built both levels from a clean clone and ran sign-off and the project's own checks on them,
@@ -18,7 +17,8 @@ that names run ``r03-release-1.0`` is that of release 1.0. The layout and sign-o
 release 2.0 come from the record runs of run ``r06-release-2.0``, one uninterrupted
 ``make signoff`` from a clean checkout, whose release runs applied the release bars to the
 same layouts. The figures of release 2.1 are those of its ECO run, and these notes mark
-where they go.
+where they go. Releases 1.2 and 2.2 are laid out anew (see Releases 1.2 and 2.2), and no
+figure in these notes is taken from their layouts.
 
 Release 1.1
 -----------
@@ -56,8 +56,8 @@ Release 2.0 is the 1.0 GHz speed grade of release 1.1 (Tupira-OPU specification,
 Release 2.0 speed grade). Its function, ports, pins, outline, bump map and scan ports are
 those of release 1.1, and at the cluster ports it is cycle-identical to 1.1 (Tupira-OPU
 interface, section Speed grades), so a controller needs no knowledge of the grade. It is a
-new base, built at both levels from synthesis, with spare cells at both levels. Release 1.1
-at 850 MHz stays a product. For an integrator the grades differ as described below.
+new base, built at both levels from synthesis, with spare cells at both levels. For an
+integrator the grades differ as described below.
 
 Timing views
 ~~~~~~~~~~~~
@@ -94,7 +94,7 @@ Time-outs and waits counted in ``core_clk`` cycles are shorter in time at 1.0 GH
      - ``core_clk`` cycles
      - 850 MHz
      - 1.0 GHz
-   * - Broadcast time-out (``ERR_BROADCAST``)
+   * - Broadcast time-out from the end of the step unit's work (``ERR_BROADCAST``)
      - 4,096
      - 4.82 us
      - 4.10 us
@@ -288,31 +288,12 @@ both levels at SS and FF.
 Release 2.1
 -----------
 
-Release 2.1 is a metal-only revision of 2.0 and replaces it as the 1.0 GHz product. It
-reports ``ERR_PARAM`` ahead of ``ERR_FILL`` when a step has both, and the head's ``CONFIG``
-register gains a revision field in bits [11:8] (Tupira-OPU specification, section Release
-2.1 step record). Clocks, constraints, time-outs, ports, pins, outline, bump map and scan
-ports are those of 2.0, and at the cluster ports every accept cycle, latency and record
-timing is that of 2.0. Release 2.0 stays buildable as the start of 2.1, and release 1.1 is
-unchanged.
-
-Hosts on mixed releases
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A system can carry parts of 1.1, 2.0 and 2.1 side by side. They behave alike at the ports
-except in the record of a step that has both a framing error and a partition armed without a
-committed parameter set (Tupira-OPU interface, section Release 2.1). A host that serves every
-release must do the following:
-
-* Read the head's ``CONFIG`` (node 8, address 0x00) and take bits [11:8] as the revision.
-  It reads 0 on 1.1 and 2.0, where those bits were always 0, and 1 on 2.1. It does not tell
-  1.1 from 2.0, which behave alike at the ports and differ in their clock.
-* Apply the host rule after ``ERR_FILL`` on every release, 2.1 included. After a record with
-  ``ERR_FILL`` it reads STATUS bit 4 (``param_error``) of each partition before it resends
-  anything. On 1.1 and 2.0 this is the only way to find a partition that did nothing behind
-  an ``ERR_FILL`` record, and on 2.1 it costs eight ring reads and keeps one host procedure.
-* Accept an ``ERR_PARAM`` record with nonzero fill error bits from a part whose revision
-  reads 1.
+Release 2.1 is a metal-only revision of 2.0. It reports ``ERR_PARAM`` ahead of
+``ERR_FILL`` when a step has both, and the head's ``CONFIG`` register gains a revision field
+in bits [11:8] (Tupira-OPU specification, section Release 2.1 step record). Clocks,
+constraints, time-outs, ports, pins, outline, bump map and scan ports are those of 2.0, and
+at the cluster ports every accept cycle, latency and record timing is that of 2.0. Release
+2.0 stays buildable as the start of 2.1, and release 1.1 is unchanged by it.
 
 Physical change
 ~~~~~~~~~~~~~~~
@@ -413,6 +394,42 @@ Release 2.1 change, finding MR-05). A check in ``make handoff`` loads each of th
 the hand-off files and compares its port slacks with those of the project's constraints on
 the same layout and corner. The registers written in and the slack comparison are given
 with the ECO (figures in the run record of the 2.1 ECO).
+
+Releases 1.2 and 2.2
+--------------------
+
+Release 1.2 is release 1.1, and release 2.2 is release 2.1, with four rules changed as the
+interface gives them: the drain of an aborted row set with the busy bit of STATUS, the
+broadcast's values under a core reset, ``RECORD`` after a ring reset, and the capture of a
+committed parameter set (Tupira-OPU interface, section Releases 1.1, 2.0 and 2.1). Codes,
+record format, record precedence, ``CONFIG`` fields, latencies and accept cycles are those
+of 1.1 and 2.1, and so are the clocks and time-outs. The changes lie in the partition and
+in the top, and each product is laid out anew at both levels from synthesis, with the stages
+and constraints of its grade.
+
+Hosts on mixed releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A system can carry parts of 1.1, 1.2, 2.0, 2.1 and 2.2 side by side. They behave alike at
+the ports except in two ways. Releases 2.1 and 2.2 report ``ERR_PARAM`` ahead of
+``ERR_FILL`` when a step has both a framing error and a partition armed without a committed
+parameter set (Tupira-OPU interface, section Release 2.1). Releases 1.1, 2.0 and 2.1 keep
+the earlier rules of the four that 1.2 and 2.2 change (Tupira-OPU interface, section
+Releases 1.1, 2.0 and 2.1). A host that serves every release must do the following:
+
+* Read the head's ``CONFIG`` (node 8, address 0x00) and take bits [11:8] as the revision.
+  It reads 0 on 1.1, 1.2 and 2.0, where those bits were always 0, and 1 on 2.1 and 2.2. It
+  gives the record rule only, and does not tell 1.2 from 1.1 or 2.2 from 2.1.
+* Apply the host rule after ``ERR_FILL`` on every release, 2.1 and 2.2 included. After a
+  record with ``ERR_FILL`` it reads STATUS bit 4 (``param_error``) of each partition before
+  it resends anything. On 1.1, 1.2 and 2.0 this is the only way to find a partition that did
+  nothing behind an ``ERR_FILL`` record, and on 2.1 and 2.2 it costs eight ring reads and
+  keeps one host procedure.
+* Accept an ``ERR_PARAM`` record with nonzero fill error bits from a part whose revision
+  reads 1.
+* Rely on STATUS bit 1 during a drain, on the partition registers after a core reset in a
+  broadcast and on ``RECORD`` after a ring reset, as the interface gives them, only on a
+  part that the system knows to be 1.2 or 2.2.
 
 Hand-off views
 --------------

@@ -2,10 +2,11 @@ Tupira-OPU interface
 ====================
 
 This document states what is seen at the ports and registers of ``opu_cluster`` and of its
-hardened partition ``opu_partition`` in release 1.1, in release 2.0, its 1.0 GHz speed
-grade, and in release 2.1, the revision of 2.0 that replaces it as the 1.0 GHz product
-(section Release 2.1). It is the reference for the testbench and for integration. The architecture and the
-derivation of sizes and budgets are in the specification.
+hardened partition ``opu_partition`` in the two products, release 1.2 at 850 MHz and
+release 2.2 at 1.0 GHz. It is the reference for the testbench and for integration. Where the
+earlier releases 1.1, 2.0 and 2.1 differ, the sections Release 2.1 and Releases 1.1, 2.0
+and 2.1 say so. The architecture and the derivation of sizes and budgets are in the
+specification.
 
 Clocks, resets and modes
 ------------------------
@@ -16,8 +17,8 @@ Clocks, resets and modes
    * - Signal
      - Function
    * - ``core_clk``
-     - 850 MHz (1.176 ns) in release 1.1, 1.0 GHz (1.0 ns) in release 2.0. Every port
-       except the ring ports is timed on it.
+     - 850 MHz (1.176 ns) in releases 1.1 and 1.2, 1.0 GHz (1.0 ns) in releases 2.0, 2.1
+       and 2.2. Every port except the ring ports is timed on it.
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``core_clk``.
    * - ``core_rst_n``
@@ -50,13 +51,18 @@ Reset of one domain alone
   the bus slices and every partition's fill, staging, lane, write-back, row tracker and
   working parameter registers. Row sets in flight are lost and are never written back.
   A step in progress ends without a completion record. The ring keeps running, and the
-  shadow parameter registers on ``ring_clk`` keep their values. A reset of the core
-  domain never produces a commit or an arm (see Parameter set and commit).
+  shadow parameter registers on ``ring_clk`` keep their values. A core reset in the middle
+  of a broadcast leaves each partition register 0x00 to 0x06 at its earlier value or at the
+  value of a broadcast word that reached it, never at 0 and never at a mix of the two. A
+  reset of the core domain never produces a commit or an arm (see Parameter set and
+  commit).
 * ``ring_rst_n`` alone clears the ring head, every ring node and the shadow parameter
   registers. Words in flight on the ring, words that arrive at ``ring_in`` while the
   ring is in reset and words that arrive in the first 4 ``ring_clk`` cycles after the
-  release are dropped, since the ring has no backpressure. A broadcast in progress is lost, and its step ends with
-  the error record ``ERR_BROADCAST`` (see Completion records). No partition is armed by
+  release are dropped, since the ring has no backpressure. A broadcast in progress is
+  lost, and its step ends with the error record ``ERR_BROADCAST`` (see Completion
+  records). A ring reset released before the step unit finishes only delays the
+  broadcast. One still active then loses it (``ERR_BROADCAST``). No partition is armed by
   a broadcast that was lost. A step whose broadcast had already completed runs on and
   completes normally. A reset of the ring domain never produces a commit.
 
@@ -66,10 +72,12 @@ Stochastic rounding).
 Speed grades
 ~~~~~~~~~~~~
 
-Release 2.0 runs the function of release 1.1 with ``core_clk`` at 1.0 GHz. At the cluster
-ports it is cycle-identical to 1.1. Every transfer is accepted in the same ``core_clk``
-cycle, and every latency and the timing of every completion record are the same number of
-cycles, so a controller needs no knowledge of the grade.
+Release 2.2 runs the function of release 1.2 with ``core_clk`` at 1.0 GHz. At the cluster
+ports every transfer is accepted in the same ``core_clk`` cycle, and every latency and the
+timing of every completion record are the same number of cycles, so a controller needs no
+knowledge of the grade for its timing. The grades differ in one rule of the step record
+and in the revision field of the head's ``CONFIG`` register (section Release 2.1). Release
+2.0 runs the function of 1.1 in the same way and has neither difference.
 
 A figure counted in ``core_clk`` cycles is shorter in time at 1.0 GHz. Where this document
 gives a time-out, a wait or a latency in ``core_clk`` cycles, it gives the time at both
@@ -262,8 +270,8 @@ partition of the cluster, without the index, and these in addition.
      - out
      - 1
      - core
-     - High while any row set is in flight, or counted beats of an aborted row set are
-       still to be taken. The partition is idle while ``busy`` is low.
+     - High while any row set is in flight. The drain of an aborted row set (see Fill
+       protocol) is not included, unlike STATUS bit 1.
    * - ``fill_error``
      - out
      - 1
@@ -303,8 +311,8 @@ are framing errors:
 * a beat whose beat index is not the next one expected for its operand (a repeated,
   skipped or out-of-order beat).
 
-When no row set is open, a beat whose beat index is not 0 is a framing error. It is
-dropped and sets ``fill_error``.
+When no row set is open, a beat whose beat index is not 0 is a framing error, unless it
+continues an aborted row set (below). It is dropped and sets ``fill_error``.
 
 A framing error aborts the open row set. Its data is never written back, its staging
 half is freed, and its row tracker entry is released at once. The aborted row set counts
@@ -316,11 +324,33 @@ A beat that the port takes in the cycle after a beat that causes a framing error
 taken before the partition has seen the error. It is handled like a kept beat: if it
 opens a row set, its row is compared from the intake buffer.
 
-After an abort, every further beat of the aborted row is dropped, whatever its operand and
-index, until a beat of another row with beat index 0 is kept or the next ``step_arm``. So a
-source that sends the operands one after another loses only the broken row set, and the
-row can be sent again in a later step. The beats of the aborted row set that the port had
-already counted are still taken while they drain, even when the armed count is used up.
+The aborted row stays marked until the next row set opens, also across a ``step_arm``.
+While it is marked, the beats of that row are handled as follows:
+
+* A beat that continues the aborted row set, with a beat index at or above the next index
+  expected for its operand, is dropped without a framing error, and the expected index of
+  its operand moves past it. Beat 0 of an operand that the aborted row set has not begun
+  is such a beat, and it never opens a row set.
+* Beat 0 of an operand that the aborted row set has begun (at least one beat of that
+  operand arrived before the abort or since) starts the row again. It opens a new row set
+  once the partition may open one and its row has passed the row tracker comparison.
+* Any other beat whose beat index is not 0 is dropped as a framing error.
+
+The aborted row set drains from its abort until the first of these:
+
+* the port has counted the 256th beat of the aborted row set;
+* a beat of another row waits at the cluster port;
+* a beat of the aborted row starts the row again.
+
+While it drains and the partition may not open a row set (it is not armed, or its armed
+count has already been opened), the port takes only beats of the aborted row, each only
+after it was seen waiting at the port, which gives at most one beat every two cycles.
+STATUS bit 1 (busy) is high through the drain. A beat that starts the row again while the
+partition may not open a row set waits in the partition. ``fill_ready`` stays low and
+STATUS busy is low until a ``step_arm`` that arms the partition lets it open.
+
+No beat of an aborted row set is ever written back. A source that sends the row again
+loses only the broken row set, and every step ends with a record.
 
 The partition sees each beat one cycle after the cluster port took it, and must take
 every such beat. It counts the beats taken at the port itself (``fill_peek_valid`` and
@@ -331,7 +361,8 @@ lowers ``fill_ready``.
 At most three row sets are in flight in a partition (one filling and two staged or in
 the lane). ``fill_ready`` is low while the partition is not armed, while the armed count
 of row sets has already been opened, and while the staging half for the next row set is
-not free, except while the counted beats of an aborted row set drain.
+not free. The beats of the aborted row that the port takes during a drain are the only
+exception.
 
 Row ordering
 ~~~~~~~~~~~~
@@ -343,7 +374,9 @@ finished. The ordering point is the cluster port. When no row set is open,
 which takes one cycle. Without a match, ``fill_ready`` rises, the beat is accepted and
 its row takes an entry. With a match, ``fill_ready`` stays low until that entry is
 released. An entry is released in the cycle after ``wb_taken`` reports the last (384th)
-write-back beat of its row set, or when its row set is aborted.
+write-back beat of its row set, or when its row set is aborted. With no match and a free
+staging half, the next row set's first beat is taken at the earliest 5 ``core_clk`` cycles
+(5.88 ns at 850 MHz, 5.0 ns at 1.0 GHz) after the 256th beat of the last.
 
 So no first beat of row R is accepted at the cluster port while a write-back beat of
 an earlier row set of R has not been taken at the cluster port. A beat kept after a
@@ -384,7 +417,12 @@ given. The sequence is:
    every partition at once. Each partition is armed for its count of row sets.
 4. Fills are accepted only while a partition is armed and below its count. When every
    partition's row sets are finished (written back or aborted), the sequencer posts one
-   completion record.
+   completion record. It does not wait for the drain of an aborted row set.
+
+The step unit finishes at most 1,441 ``core_clk`` cycles (1.70 us at 850 MHz, 1.44 us at
+1.0 GHz) after the cycle in which ``START`` is accepted. The figure was counted state by
+state through the unit's sequence for its longest case, t = 2^32 - 1 with beta1 and beta2
+both 0x3F7FFFFF. The time grows with the number of bits and of ones in t.
 
 A start command is held (``cmd_ready`` low) from the start until its record has been
 posted. Fills offered before a partition is armed wait at the port with ``fill_ready``
@@ -442,7 +480,8 @@ Commands
    * - 0x6
      - ``SET_SEED``
      - [31:0] seed
-     - Staging copy, sent with the next broadcast only
+     - Staging copy, sent with the next broadcast only. After ``ERR_BROADCAST`` the seed
+       may or may not be loaded, so send ``SET_SEED`` again before the next ``START``.
    * - 0x7
      - ``SET_COUNT``
      - [34:32] partition, [23:0] row sets
@@ -452,8 +491,8 @@ Commands
      - [31:0] t
      - Starts step t
 
-Set commands are accepted in one cycle whenever no start is in flight, and take effect
-at the next start. Every staging value is 0 after ``core_rst_n``.
+A set command is accepted whenever ``cmd_ready`` is high and takes effect at the next
+start. Every staging value is 0 after ``core_rst_n``.
 
 A start with t = 0, or with beta1 or beta2 not strictly between 0 and 1 (a NaN
 included), is rejected: no broadcast is made, and a record with ``ERR_T_ZERO`` or
@@ -494,11 +533,12 @@ Completion records
      - Start with a beta outside (0, 1) rejected (step record kind)
    * - 3
      - ``ERR_BROADCAST``
-     - The broadcast did not return within 4,096 ``core_clk`` cycles (4.82 us at 850 MHz,
-       4.10 us at 1.0 GHz), or was lost to a ring reset. No partition was armed.
+     - The broadcast timed out (see Register ring) or was lost to a ring reset. No
+       partition was armed.
    * - 4
      - ``ERR_FILL``
-     - At least one row set was aborted by a framing error. The others were written back.
+     - A framing error occurred in the partitions of the fill error bits. Only the row
+       sets that it aborted were not written back.
    * - 5
      - ``ERR_PARAM``
      - A partition was armed without a committed parameter set and did nothing
@@ -507,13 +547,13 @@ Completion records
      - Unknown opcode (command error kind)
 
 Where several step errors apply, the lowest nonzero code is reported, and the fill error
-bits are always given. Release 2.1 reports ``ERR_PARAM`` ahead of ``ERR_FILL`` (section
-Release 2.1). A rejected start and a lost broadcast give fill error bits of 0. A
-record is posted when it enters the status queue, and a held start command may be accepted
-up to 2 ``core_clk`` cycles (2.35 ns at 850 MHz, 2.0 ns at 1.0 GHz) before its record is
-valid on ``sts_valid``. A step record is posted even when a count is 0. Records queue in
-the status unit, which holds up to 4 of them, and ``cmd_ready`` is low while the queue is
-full.
+bits are always given. Release 2.2, like 2.1, reports ``ERR_PARAM`` ahead of ``ERR_FILL``
+(section Release 2.1). A rejected start and a lost broadcast give fill error bits of 0. A
+record is posted when it enters the status queue, and the command that waits behind a start
+may be accepted up to 2 ``core_clk`` cycles (2.35 ns at 850 MHz, 2.0 ns at 1.0 GHz) before
+the start's record is valid on ``sts_valid``. A step record is posted even when a count is
+0. Records queue in the status unit, which holds up to 4 of them. ``cmd_ready`` is low for
+every command while the queue is full.
 
 Step unit
 ---------
@@ -575,10 +615,10 @@ leave the cluster.
 
 A broadcast takes one slot for each of lr_t, eps_t, c1, c2 and d, one for the seed if a
 seed was set since the last broadcast, eight for the row-set counts, and one for the
-commit, which is sent last. If outside words for the cluster fill every slot for 4,096
-``core_clk`` cycles (4.82 us at 850 MHz, 4.10 us at 1.0 GHz), the broadcast times out
-(``ERR_BROADCAST``). An outside write to a
-parameter register meets the head's writes in slot order, and the later slot wins.
+commit, which is sent last. A broadcast that has not returned 4,096 ``core_clk`` cycles
+(4.82 us at 850 MHz, 4.10 us at 1.0 GHz) after the step unit finishes times out
+(``ERR_BROADCAST``). An outside write to a parameter register meets the head's writes in
+slot order, and the later slot wins.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -622,12 +662,19 @@ Partition registers
      - ``COMMIT``
      - W
      - A write of any data commits the shadow registers. Reads return the commit count
-       in [7:0].
+       in [7:0]. The count is cleared by ``ring_rst_n`` only.
    * - 0x08
      - ``STATUS``
      - R
-     - [0] step_done, [1] busy, [2] fill_error, [3] armed, [4] param_error,
-       [5] grad_zeroed, each synchronized to ``ring_clk``
+     - Each bit synchronized to ``ring_clk``:
+
+       * [0] ``step_done``. It reads 0 after ``core_rst_n`` until the next ``step_arm``.
+       * [1] busy, high while any row set is in flight or an aborted row set drains
+       * [2] ``fill_error``
+       * [3] armed, from a ``step_arm`` that arms the partition with a count above 0 until
+         its row sets are finished
+       * [4] ``param_error``
+       * [5] ``grad_zeroed``
    * - 0x09
      - ``CONFIG``
      - R
@@ -642,25 +689,28 @@ and cleared by ``core_rst_n``. Like the other STATUS bits it passes a two-flop
 synchronizer to ``ring_clk``, so a read shows it a few ``ring_clk`` cycles late, and it
 reads 0 while the core domain is in reset.
 
-Head registers (node 8): 0x00 ``CONFIG`` reads 8 in [3:0] (partitions) and LANES in
-[5:4]; 0x01 ``RECORD`` reads the last posted completion record, or 0 after a reset of
-either domain until the next record. Others read 0. A write to node 8 returns as a write
-acknowledge and changes nothing. Release 2.1 adds a revision field to ``CONFIG`` (section
-Release 2.1).
-
 Parameter set and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A commit write toggles a flag on ``ring_clk`` that a two-flop synchronizer carries to
-``core_clk``. On each change of the synchronized flag, and once the partition is idle,
-the shadow registers are copied into the working registers (lr_t and d rounded as the
-lane uses them) and the set is marked as committed. If the seed was written since the
-previous commit, the random-bit generators are loaded from it at the same time.
+``core_clk``. Each change of the synchronized flag samples the shadow registers, and the
+mark of a seed written since the previous commit, into a held set at once, within a few
+``core_clk`` cycles of the commit's ring edge. A ring write to a shadow register after the
+commit does not reach the working registers until the next commit.
+
+The held set is copied into the working registers (lr_t and d rounded as the lane uses
+them) and marked as committed once the partition is idle, which is while STATUS bit 1
+(busy) is low. A commit that reaches a partition while an aborted row set drains is
+therefore copied once the drain has ended. Commits that reach a busy partition give one
+copy, once it is idle. That copy holds the later commit's set, and the random-bit
+generators are loaded from its seed at the copy if any of those commits carried a new
+seed.
 
 The commit loads registers only. A partition is armed only by ``step_arm``, for the
 count of the committed set, which clears the committed mark. A ``step_arm`` that finds no
-committed set sets ``param_error`` and ``step_done`` at once and arms nothing. A count of
-0 gives ``step_done`` at once.
+committed set, also one that comes while a copy still waits for the partition to be idle,
+sets ``param_error`` and ``step_done`` at once and arms nothing. A count of 0 gives
+``step_done`` at once.
 
 While either domain's reset is active, and for 4 ``core_clk`` cycles (4.71 ns at 850 MHz,
 4.0 ns at 1.0 GHz) after the synchronized level of both resets is released, the core side
@@ -668,6 +718,32 @@ loads its last-seen flag from the synchronized flag and detects no change. The r
 ignores a commit write while the core domain is in reset and for 4 ``ring_clk`` cycles
 after, and does not count it. So no reset, of either domain or both, in any order, produces
 a commit.
+
+Head registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x00
+     - ``CONFIG``
+     - R
+     - [3:0] partitions (8), [5:4] LANES, [11:8] revision (0 in 1.1, 1.2 and 2.0, 1 in 2.1
+       and 2.2)
+   * - 0x01
+     - ``RECORD``
+     - R
+     - The last posted completion record, or 0 after a reset of either domain until the
+       next record. A record posted before a ring reset, as the core side sees the reset
+       through its two-flop synchronizer, never shows after the release. A record posted
+       while the ring domain is in reset shows after the release.
+
+The head is node 8. Bits not listed read 0, other addresses read 0, and a write returns as
+a write acknowledge and changes nothing.
 
 Lane arithmetic
 ---------------
@@ -766,6 +842,7 @@ The seed load sets S = {seed[31:0], 16'h9E37, 5'b0, part_id[2:0], 7'b0, lane} wi
 lane the lane index in bit 0. Bits [31:16] are never zero, so neither is S. After
 ``core_rst_n``, S holds the value of a seed load with seed 0.
 
+A lane processes the elements of a row set in index order, and row sets in fill order.
 With two lanes, lane l processes the elements 2i + l of each row set.
 
 Requests that meet
@@ -787,8 +864,11 @@ Requests that meet
   cannot occur, since ``step_arm`` follows the last write-back of the step. The assertion
   ``a_guard_arm`` in the partition's control fails any simulation in which they meet.
 * A framing error and a ``step_arm`` without a committed parameter set in one step, in one
-  partition or in two: the record gives ``ERR_FILL`` in 1.1 and 2.0 and ``ERR_PARAM`` in
-  2.1, and its fill error bits are set on every release (section Release 2.1).
+  partition or in two: the record gives ``ERR_FILL`` in 1.1, 1.2 and 2.0 and ``ERR_PARAM``
+  in 2.1 and 2.2, and its fill error bits are set on every release (section Release 2.1).
+* A commit and the drain of an aborted row set: the copy into the working registers waits
+  until the drain has ended, and a ``step_arm`` before that arms nothing (Parameter set
+  and commit).
 
 Changes from release 1.0
 ------------------------
@@ -802,57 +882,69 @@ Release 2.1
 -----------
 
 Release 2.1 is the 2.0 grade with one rule of the step record changed and a revision field
-added to the head's ``CONFIG`` register. Every other port, register, command, record and
-timing figure is that of 2.0, and every figure given here for 1.0 GHz holds for 2.1. The
-partition is the 2.0 partition, and its registers are unchanged.
+added to the head's ``CONFIG`` register (see Head registers). Release 2.2 keeps both. Every
+other port, register, command, record and timing figure of 2.1 is that of 2.0, and every
+figure given here for 1.0 GHz holds for 2.1. The partition of 2.1 is the 2.0 partition.
 
 Step record
 ~~~~~~~~~~~
 
-In 2.1 ``ERR_PARAM`` (5) is reported ahead of ``ERR_FILL`` (4) when a step has both. Among
-the other codes the lowest nonzero one still wins, and the fill error bits [23:16] are always
-given. A 2.1 record with ``ERR_PARAM`` can therefore carry nonzero fill error bits, which
-1.1 and 2.0 never give. The specification tabulates the four cases (Tupira-OPU
-specification, section Record precedence). The record is posted in the same cycle as in
-2.0, and ``RECORD`` shows the same record as ``sts_data``.
-
-Head registers
-~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Function
-   * - 0x00
-     - ``CONFIG``
-     - R
-     - [3:0] partitions (8), [5:4] LANES, [11:8] revision (0 in 1.1 and 2.0, 1 in 2.1)
-   * - 0x01
-     - ``RECORD``
-     - R
-     - The last posted completion record, or 0 after a reset of either domain until the
-       next record
-
-The head is node 8. Bits not listed read 0, other addresses read 0, and a write changes
-nothing.
+In 2.1 and 2.2 ``ERR_PARAM`` (5) is reported ahead of ``ERR_FILL`` (4) when a step has both.
+Among the other codes the lowest nonzero one still wins, and the fill error bits [23:16] are
+always given. A record with ``ERR_PARAM`` from 2.1 or 2.2 can therefore carry nonzero fill
+error bits, which 1.1, 1.2 and 2.0 never give. The specification tabulates the four cases
+(Tupira-OPU specification, section Record precedence). The record is posted in the same
+cycle as in 2.0, and ``RECORD`` shows the same record as ``sts_data``.
 
 Host rule after ``ERR_FILL``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A 1.1 or 2.0 part gives ``ERR_FILL`` for a step in which a partition was also armed without a
-committed parameter set. The host must therefore keep to this rule on every release:
+A 1.1, 1.2 or 2.0 part gives ``ERR_FILL`` for a step in which a partition was also armed
+without a committed parameter set. The host must therefore keep to this rule on every
+release:
 
 * After a record with ``ERR_FILL``, the host reads STATUS (0x08) at each partition node 0 to
   7 before it resends anything, since a read to node 9 is not served.
 * A partition with bit 4 (``param_error``) set updated none of its row sets in the step,
-  whatever the fill error bits say, and its fills wait at the port with ``fill_ready`` low.
-  The step must not be taken as applied to any of its rows.
+  whatever the fill error bits say, and its fills wait at the port with ``fill_ready`` low,
+  apart from the beats that an aborted row set drains. The step must not be taken as
+  applied to any of its rows.
 * A partition with ``param_error`` clear ran the step. Only its row sets that were aborted
   by a framing error were not written back.
 
 The same reads name the partitions that did nothing after a record with ``ERR_PARAM``. The
 flag holds from the ``step_arm`` that set it until the next ``step_arm``, so it still reads
 after the record.
+
+Releases 1.1, 2.0 and 2.1
+-------------------------
+
+Release 1.2 is release 1.1, and release 2.2 is release 2.1, with the rules below as this
+document gives them. Codes, record format, record precedence, ``CONFIG`` fields, latencies
+and accept cycles are those of 1.1 and 2.1. The revision field reads 0 on 1.1 and 1.2 and 1
+on 2.1 and 2.2, so no register tells 1.2 from 1.1 or 2.2 from 2.1. Releases 1.1, 2.0 and
+2.1 keep these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (section of this document)
+     - 1.1, 2.0 and 2.1
+   * - STATUS bit 1 (Partition registers)
+     - High only while a row set is in flight, like the partition's ``busy`` port. The
+       drain of an aborted row set is not included, and the partition is idle during it.
+   * - Drain of an aborted row set (Fill protocol)
+     - The port takes beats until it has counted 256 for the aborted row set, whatever
+       they carry, and while the partition may not open a row set it takes any beat of the
+       aborted row. Every beat of the aborted row is dropped as a framing error until the
+       next row set opens or the next ``step_arm``. After that ``step_arm``, beat 0 of any
+       operand of the aborted row opens a row set.
+   * - Commit during a drain (Parameter set and commit)
+     - The set is copied and the partition can be armed while the aborted row set drains.
+   * - Parameter capture (Parameter set and commit)
+     - The shadow registers are copied when the partition becomes idle, so a ring write to
+       a shadow register between the commit and the copy reaches the working registers.
+   * - Core reset during a broadcast (Reset of one domain alone)
+     - A partition register 0x00 to 0x06 can read 0 after it.
+   * - ``RECORD`` after a ring reset (Head registers)
+     - A record posted just before the ring reset can show after the release.

@@ -8,16 +8,18 @@ stack's 32 channels. It takes DRAM row bursts of weight, gradient and both momen
 stages them in SRAM, runs them through its update lane and streams the new weight and
 moments back. The top decodes commands from the die's PIM controller, derives the
 bias-corrected learning rate, carries the parameter set to the partitions over the
-register ring and reports completion. This document describes release 1.1, which adds a
-guard against overflowed gradients to the lane and a flag for it to the partition's status,
-release 2.0, a second speed grade of the same function (section Release 2.0 speed grade),
-and release 2.1, a metal-only revision of 2.0 that replaces it as the 1.0 GHz product
-(section Release 2.1 step record).
+register ring and reports completion. This document describes the two products, release
+1.2 at 850 MHz (1.176 ns) and release 2.2 at 1.0 GHz (1.0 ns), and the releases they are
+built on. Release 1.1 adds a guard against overflowed gradients to the lane and a flag for
+it to the partition's status. Release 2.0 is a second speed grade of the same function
+(section Release 2.0 speed grade), and release 2.1 is a metal-only revision of 2.0 (section
+Release 2.1 step record). Releases 1.2 and 2.2 are 1.1 and 2.1 with four rules of the
+partition and the top changed (section Releases 1.2 and 2.2).
 
-Release 1.1 is built in ASAP7 at 850 MHz (1.176 ns) and release 2.0 at 1.0 GHz (1.0 ns),
-both at SS, 0.63 V, 100 C. What is seen at the ports and registers, including the exact
-arithmetic, is in the interface document. This document gives the architecture, the
-floorplan, the clocking and power plans, and the derivation of the main sizes and margins.
+Every release is built in ASAP7 and closed at SS, 0.63 V, 100 C. What is seen at the ports
+and registers, including the exact arithmetic, is in the interface document. This document
+gives the architecture, the floorplan, the clocking and power plans, and the derivation of
+the main sizes and margins.
 
 Levels, clocks and modes
 ------------------------
@@ -32,7 +34,8 @@ Levels, clocks and modes
    * - Partition
      - ``opu_partition``, about 26,000 instances and eight SRAMs, ``LANES`` = 1
    * - ``core_clk``
-     - 850 MHz (release 1.1) or 1.0 GHz (release 2.0), setup uncertainty 35 ps, hold 8 ps
+     - 850 MHz (releases 1.1 and 1.2) or 1.0 GHz (releases 2.0, 2.1 and 2.2), setup
+       uncertainty 35 ps, hold 8 ps
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``core_clk``
    * - Modes
@@ -66,7 +69,8 @@ out through the write-back packer.
    * - ``staging_ram``
      - Eight ``sram_256x64`` in two ping-pong halves of four, and the bank mux
    * - ``fill_intake``
-     - Intake buffer, framing checks, abort and the kept beat
+     - Intake buffer, framing checks, abort, the kept beat and the drain of an aborted row
+       set
    * - ``row_tracker``
      - Eight row entries, one-cycle compare, ordering at the cluster port
    * - ``read_sequencer``
@@ -74,7 +78,7 @@ out through the write-back packer.
    * - ``writeback_packer``
      - Buffer of 40 elements, three 128-bit beats per group of eight
    * - ``ring_node``, ``param_regs``
-     - Register ring node, shadow and working parameter registers, commit crossing
+     - Register ring node, shadow, held and working parameter registers, commit crossing
    * - ``part_control``
      - Arming, finished count, ``step_done``, ``busy``, ``fill_error``, ``param_error``,
        ``grad_zeroed``
@@ -309,7 +313,10 @@ Clock domain crossings
 Every crossing between ``core_clk`` and ``ring_clk`` is one of these:
 
 * a toggle flag through ``sync_2ff`` (commit, broadcast request and return), with the
-  data it qualifies held stable from before the toggle until after it is seen;
+  data it qualifies held stable from before the toggle until after it is sampled. The
+  broadcast's values are the sequencer's copies, which hold across a core reset. Each
+  partition samples its shadow registers into a held set within a few ``core_clk`` cycles
+  of the commit's ring edge, before the next ring word can reach its node;
 * a quasi-static level through ``sync_2ff`` (status bits, ``grad_zeroed`` among them, the
   other domain's reset);
 * the reset ports through ``reset_sync``.
@@ -460,9 +467,9 @@ Release 2.0 speed grade
 Release 2.0 is a second speed grade of release 1.1. It has the 1.1 function, gradient guard
 and ``grad_zeroed`` included, with ``core_clk`` at 1.0 GHz (1,000 ps) at SS, 0.63 V, 100 C.
 It is a new base, built at both levels from synthesis, and it places spare cells so that a
-later fix can be made in metal alone. Release 1.1 at 850 MHz stays a product. At the cluster
-ports 2.0 is cycle-identical to 1.1, with the same accept cycles, latencies and record
-timing (Tupira-OPU interface, section Speed grades).
+later fix can be made in metal alone. At the cluster ports 2.0 is cycle-identical to 1.1,
+with the same accept cycles, latencies and record timing (Tupira-OPU interface, section
+Speed grades).
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -748,7 +755,7 @@ times these paths through both levels, whatever the budgets.
 Release 2.1 step record
 -----------------------
 
-Release 2.1 is the first revision of the 2.0 grade and replaces 2.0 as the 1.0 GHz product.
+Release 2.1 is the first revision of the 2.0 grade, and release 2.2 is built on it.
 It changes the precedence of two error codes in the step record and adds a revision field
 to the head's ``CONFIG`` register. Both changes are made in metal on the final 2.0 top, so
 its base layers are those of 2.0 with the same cells in the same places, and the partition
@@ -765,15 +772,15 @@ partitions that aborted row sets. Nothing in that record shows that a partition 
 nothing. Its rows were not updated and its fills wait at the port with ``fill_ready`` low,
 so a host that resends only the aborted row sets takes the step as applied.
 
-In 2.1 ``ERR_PARAM`` (5) is reported ahead of ``ERR_FILL`` (4) when both apply, and the fill
-error bits [23:16] are given as before.
+In 2.1 and 2.2 ``ERR_PARAM`` (5) is reported ahead of ``ERR_FILL`` (4) when both apply, and
+the fill error bits [23:16] are given as before.
 
 .. list-table::
    :header-rows: 1
 
    * - Step ends with
-     - 1.1 and 2.0 code
-     - 2.1 code
+     - 1.1, 1.2 and 2.0 code
+     - 2.1 and 2.2 code
      - Fill error bits
    * - Neither
      - ``ERR_NONE``
@@ -802,17 +809,17 @@ The code is formed in ``cmd_sequencer`` from the registered copies of the partit
 flags (``param_error_q`` and ``fill_error_q``), before the record enters the status queue.
 The queue and its ``sts_ready`` logic are those of 2.0.
 
-1.1 and 2.0 parts keep the old rule. The interface therefore gives a host rule that holds
+1.1, 1.2 and 2.0 keep the old rule. The interface therefore gives a host rule that holds
 on every release (Tupira-OPU interface, section Release 2.1).
 
 Revision field
 ~~~~~~~~~~~~~~
 
 The head's ``CONFIG`` register (node 8, address 0x00) gains a revision field in bits [11:8].
-It reads 0 in 1.1 and 2.0, where those bits were always 0, and 1 in 2.1. The field is a
-constant in the read-data logic of ``CONFIG`` in ``ring_head``, so it is made in the same
-metal change. Bits [3:0] (8 partitions) and [5:4] (``LANES``) are unchanged, and the
-partition's own ``CONFIG`` (0x09) is not touched.
+It reads 0 in 1.1, 1.2 and 2.0, where those bits were always 0, and 1 in 2.1 and 2.2. The
+field is a constant in the read-data logic of ``CONFIG`` in ``ring_head``, so it is made in
+the same metal change. Bits [3:0] (8 partitions) and [5:4] (``LANES``) are unchanged, and
+the partition's own ``CONFIG`` (0x09) is not touched.
 
 Sources
 ~~~~~~~
@@ -825,3 +832,88 @@ the lane and the step unit but not the records, so it does not change.
 The bench of 2.0 treats a record with ``ERR_PARAM`` and nonzero fill error bits as a fault,
 so 2.1 needs a changed record check. Verification of 2.1 must reach every row of the table
 above, read ``RECORD`` beside ``sts_data``, and read the revision field.
+
+Releases 1.2 and 2.2
+--------------------
+
+Release 1.2 is release 1.1, and release 2.2 is release 2.1, with four rules of the partition
+and the top changed. Codes, record format, record precedence, the ``CONFIG`` fields (the
+revision reads 0 in 1.2 and 1 in 2.2), latencies and accept cycles are those of 1.1 and 2.1.
+The interface states the rules as they now are, and lists what the older releases do
+(Tupira-OPU interface, section Releases 1.1, 2.0 and 2.1). Each product is laid out anew at
+both levels (Tupira-OPU integration notes, section Releases 1.2 and 2.2).
+
+The changes are one RTL patch for each grade, ``fix/rtl_1.1.patch`` on the 1.1 sources and
+``fix/rtl.patch`` on the 2.1 sources, applied in the build folder like those of the earlier
+releases. They touch ``fill_intake``, ``part_control``, ``param_regs`` and their wiring in
+the partition, and ``cmd_sequencer`` and ``status_unit`` in the top. The step unit is
+unchanged.
+
+Drain and busy
+~~~~~~~~~~~~~~
+
+After an abort, ``fill_intake`` keeps the aborted row marked until the next row set opens,
+and the aborted row set drains until the port has counted its 256th beat, a beat of another
+row waits at the port, or beat 0 of an operand that it had begun starts the row again.
+Beats that continue the aborted row set are dropped without a framing error. A row set that
+the source ended short drains until the row is sent again, and beat 0 of an operand that the
+aborted row set had not begun never opens a row set.
+
+The partition keeps two busy levels:
+
+* STATUS bit 1 includes the drain. The partition is idle, for the copy of a committed
+  parameter set, only while it is low. No set is copied, and no ``step_arm`` arms the
+  partition, while an aborted row set drains.
+* The ``busy`` port toward ``cmd_sequencer`` leaves the drain out. The step record waits for
+  every partition's ``step_done`` and for its row sets in flight, and never for a drain.
+
+Broadcast under a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer takes copies of the broadcast's values (lr_t, eps_t, c1, c2, d, the seed and
+the eight row-set counts) when it takes the step unit's result, and of the seed's valid mark
+when it raises the broadcast request. The head places their words until its request level
+falls, which follows a core reset only through a two-flop synchronizer on ``ring_clk``. No
+reset clears the copies, so a core reset never changes a word that the head is placing. The
+staging values of the set commands are still cleared by ``core_rst_n``.
+
+``RECORD`` after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is posted on the core side, and the ring reset reaches that side through a two-flop
+synchronizer. A record posted before the reset, as that side sees it, is never handed to the
+head after the release, so ``RECORD`` reads 0 until the next record. A record posted while
+the ring domain is in reset is handed over after the release, which lets the host read the
+``ERR_BROADCAST`` record of a broadcast that the reset cut.
+
+Parameter capture
+~~~~~~~~~~~~~~~~~
+
+``param_regs`` samples the shadow registers and the seed-new mark into a held set on each
+change of the synchronized commit flag, at once. The held set is copied into the working
+registers once the partition is idle, and the random-bit generators are loaded at that copy
+if any commit since the last copy carried a new seed. The working registers therefore take
+only values that were written over the ring, whatever ring writes follow the commit.
+
+Verification
+~~~~~~~~~~~~
+
+Verification of 1.2 and 2.2 must show these cases at the cluster ports on both grades:
+
+* Row R of partition 0 aborted at its ninth beat by a beat of another row with beat index
+  8, whose other 247 beats then come one every 40 core cycles. STATUS of partition 0 reads
+  busy 1 through the drain. A ``START`` sent right after that step's record, with count 1
+  for partition 0, gives ``ERR_PARAM`` with fill error bits 0. The resend of R, queued
+  whole behind the remaining beats, waits at the port, and the next ``START`` updates R and
+  writes it back once, with the right data and ``ERR_NONE``.
+* Row R sent with 255 beats (beat 29 of the third operand missing) gives ``ERR_FILL`` with
+  fill error bit 0. A ``START`` with count 1 and the resend of R (256 beats) then update R
+  and write it back once, in that step or, where that step's record is ``ERR_PARAM`` for
+  partition 0, in the step after it. Every step ends with a record, and ``cmd_ready``
+  returns after each.
+* A core reset during the broadcast, after which each partition register 0x00 to 0x06
+  holds its earlier value or the value of a broadcast word that reached it.
+* A ring reset just after a record is posted, after which ``RECORD`` reads 0, and a record
+  posted while the ring domain is in reset, which shows after the release.
+* The crossing check of both levels, with the waivers of the broadcast's values and of the
+  parameter capture resting on the copies and the held set described above.
