@@ -118,13 +118,17 @@ $(CLUSTER_BUILD)/5_global_route.odb: $(CLUSTER_STAMPS)/global_route.sha
 	$(CLUSTER_ROUTE_FLOW) $(call layout,flow/cluster/global_route.tcl,$(CLUSTER_LOGS)/global_route.log)
 	@cat $(CLUSTER_BUILD)/reports/5_global_route_figures.txt
 
+# A grade may aim its routed-top hold ECO at another target than the script's 10 ps.
+CLUSTER_ECO_HOLD_TARGET ?=
+CLUSTER_ROUTE_SETTINGS := $(if $(CLUSTER_ECO_HOLD_TARGET),ECO_HOLD_TARGET=$(CLUSTER_ECO_HOLD_TARGET))
+
 $(CLUSTER_STAMPS)/detail_route.sha: $(CLUSTER_BUILD)/5_global_route.odb $(CLUSTER_STAGE_INPUTS) \
 		flow/cluster/detail_route.tcl $(CLUSTER_DETAIL_ROUTE_HOOKS) FORCE
-	$(call stamp,$(PNR_VERSION) threads $(CLUSTER_ROUTE_THREADS))
+	$(call stamp,$(PNR_VERSION) threads $(CLUSTER_ROUTE_THREADS) $(CLUSTER_ROUTE_SETTINGS))
 
 $(CLUSTER_BUILD)/6_detail_route.odb: $(CLUSTER_STAMPS)/detail_route.sha
 	$(CLUSTER_ROUTE_FLOW) $(call layout,flow/cluster/detail_route.tcl,$(CLUSTER_LOGS)/detail_route.log)
-	$(foreach hook,$(CLUSTER_DETAIL_ROUTE_HOOKS),$(CLUSTER_ROUTE_FLOW) \
+	$(foreach hook,$(CLUSTER_DETAIL_ROUTE_HOOKS),$(CLUSTER_ROUTE_FLOW) $(CLUSTER_ROUTE_SETTINGS) \
 		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 	@cat $(CLUSTER_BUILD)/reports/6_detail_route_figures.txt
 

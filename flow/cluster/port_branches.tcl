@@ -64,6 +64,7 @@ proc wb_branch {name pins feed location} {
     return $branch
 }
 set valid_pins {}
+set port_branched {}
 for {set strip 0} {$strip < 8} {incr strip} {
     set arrivals [dict get $groups wb$strip]
     set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
@@ -78,7 +79,8 @@ for {set strip 0} {$strip < 8} {incr strip} {
     set valid_branch($strip) [wb_branch clk_wb_valid$strip $pins $feed [[[lindex $pins 0] getInst] getLocation]]
     dict set valid_pins $strip $pins
     if {$late > 25.0} {
-        wb_branch clk_wb_port$strip [list [$gate findITerm CLK]] $feed [$gate getLocation]
+        set port_branch($strip) [wb_branch clk_wb_port$strip [list [$gate findITerm CLK]] $feed [$gate getLocation]]
+        lappend port_branched $strip
     }
     puts [format "wb%d: registers %.1f ps after the mean of %.1f ps, clock gate %s" $strip $late $mean \
         [expr {$late > 25.0 ? "on a branch" : "on the strip tree"}]]
@@ -87,11 +89,25 @@ join_regions
 detailed_placement
 
 # The valid and taken flops sit alone on their branch, far ahead of the mean: delay buffers
-# go before the branch, one at a time, until they are within 10 ps of it.
+# go before the branch, one at a time, until they are within 10 ps of it. A write-back slice
+# on a branch of its own lands ahead of the mean as well, and with several slices moved the
+# mean follows them and leaves the fill registers late, so each such branch is delayed the
+# same way.
 set delay_cell BUFx2_ASAP7_75t_L
 for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
     set added 0
+    set groups [group_arrivals]
+    foreach strip $port_branched {
+        set arrivals [dict get $groups wb$strip]
+        if {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < 10.0} continue
+        set branch $port_branch($strip)
+        lassign [$branch getLocation] x y
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$branch getName]/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clk_delay_wb_port$strip -net_name clk_delay_wb_port$strip
+        incr added
+    }
     for {set strip 0} {$strip < 8} {incr strip} {
         set pin [lindex [dict get $valid_pins $strip] 0]
         set arrival [pin_clock_arrival [get_pins [[$pin getInst] getName]/CLK] $slow]
@@ -107,7 +123,7 @@ for {set round 0} {$round < 10} {incr round} {
     join_regions
     detailed_placement
 }
-set_dont_touch [get_cells {clk_wb_* clk_delay_wb_valid*}]
+set_dont_touch [get_cells {clk_wb_* clk_delay_wb_valid* clk_delay_wb_port*}]
 for {set strip 0} {$strip < 8} {incr strip} {
     set pin [lindex [dict get $valid_pins $strip] 0]
     puts [format "wb%d valid and taken flops at %.1f ps" $strip \

@@ -24,11 +24,24 @@ proc bus_pin {iterm index} {
     return [expr {$index < 4 ? $pin_y > $centre_y : $pin_y < $centre_y}]
 }
 
+# A copy of the synchronized reset from the pipeline reaches cells of every region, so its net
+# ties no cell to the spine. Otherwise a slice's clock gate enable that takes one stays in the
+# spine, and the slice's port paths cross the die twice.
+proc reset_copy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^u_(?:core|ring)_rst_pipe\.} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc neighbour_sides {inst} {
     set sides {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $::small_net} continue
+        if {[reset_copy $net]} continue
         foreach bterm [$net getBTerms] {
             if {[regexp {^(?:fill|wb)([0-7])_} [$bterm getName] -> index]} {
                 dict set sides $index 1
