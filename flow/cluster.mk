@@ -84,12 +84,16 @@ CLUSTER_STAGE_INPUTS := $(CLUSTER_SDC) $(CLUSTER_PARTITION_LIB_SS) $(CLUSTER_PAR
 	flow/common/platform.tcl flow/common/corners.tcl flow/cluster/corners.tcl \
 	flow/cluster/join_regions.tcl
 
+# A grade may set its strip and spine taps later than the partitions' mean (ps).
+CLUSTER_TAP_LAG ?=
+CLUSTER_CTS_SETTINGS := $(if $(CLUSTER_TAP_LAG),TAP_LAG=$(CLUSTER_TAP_LAG))
+
 $(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_BUILD)/2_place.odb $(CLUSTER_STAGE_INPUTS) flow/cluster/cts.tcl \
 		$(CLUSTER_CTS_HOOKS) FORCE
-	$(call stamp,$(PNR_VERSION) threads $(THREADS))
+	$(call stamp,$(PNR_VERSION) threads $(THREADS) $(CLUSTER_CTS_SETTINGS))
 
 $(CLUSTER_BUILD)/3_cts.odb: $(CLUSTER_STAMPS)/cts.sha
-	$(CLUSTER_STAGE_FLOW) $(call layout,flow/cluster/cts.tcl,$(CLUSTER_LOGS)/cts.log)
+	$(CLUSTER_STAGE_FLOW) $(CLUSTER_CTS_SETTINGS) $(call layout,flow/cluster/cts.tcl,$(CLUSTER_LOGS)/cts.log)
 	$(foreach hook,$(CLUSTER_CTS_HOOKS),$(CLUSTER_STAGE_FLOW) \
 		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 	@cat $(CLUSTER_BUILD)/reports/3_cts_figures.txt
@@ -118,17 +122,13 @@ $(CLUSTER_BUILD)/5_global_route.odb: $(CLUSTER_STAMPS)/global_route.sha
 	$(CLUSTER_ROUTE_FLOW) $(call layout,flow/cluster/global_route.tcl,$(CLUSTER_LOGS)/global_route.log)
 	@cat $(CLUSTER_BUILD)/reports/5_global_route_figures.txt
 
-# A grade may aim its routed-top hold ECO at another target than the script's 10 ps.
-CLUSTER_ECO_HOLD_TARGET ?=
-CLUSTER_ROUTE_SETTINGS := $(if $(CLUSTER_ECO_HOLD_TARGET),ECO_HOLD_TARGET=$(CLUSTER_ECO_HOLD_TARGET))
-
 $(CLUSTER_STAMPS)/detail_route.sha: $(CLUSTER_BUILD)/5_global_route.odb $(CLUSTER_STAGE_INPUTS) \
 		flow/cluster/detail_route.tcl $(CLUSTER_DETAIL_ROUTE_HOOKS) FORCE
-	$(call stamp,$(PNR_VERSION) threads $(CLUSTER_ROUTE_THREADS) $(CLUSTER_ROUTE_SETTINGS))
+	$(call stamp,$(PNR_VERSION) threads $(CLUSTER_ROUTE_THREADS))
 
 $(CLUSTER_BUILD)/6_detail_route.odb: $(CLUSTER_STAMPS)/detail_route.sha
 	$(CLUSTER_ROUTE_FLOW) $(call layout,flow/cluster/detail_route.tcl,$(CLUSTER_LOGS)/detail_route.log)
-	$(foreach hook,$(CLUSTER_DETAIL_ROUTE_HOOKS),$(CLUSTER_ROUTE_FLOW) $(CLUSTER_ROUTE_SETTINGS) \
+	$(foreach hook,$(CLUSTER_DETAIL_ROUTE_HOOKS),$(CLUSTER_ROUTE_FLOW) \
 		$(call layout,$(hook),$(CLUSTER_LOGS)/$(notdir $(basename $(hook))).log) &&) true
 	@cat $(CLUSTER_BUILD)/reports/6_detail_route_figures.txt
 

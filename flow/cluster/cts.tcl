@@ -109,7 +109,14 @@ proc tap_arrivals {} {
 }
 
 # Each tap that comes early gets delay buffers before it, one at a time, until its flops are
-# within 10 ps of the target.
+# within 10 ps of the target. A grade may set the strip and spine taps later than the
+# partitions' mean (TAP_LAG, in ps), which moves the mean of the top's registers, and with it
+# the reference of the port budgets, away from the fill port registers and gives their inputs
+# hold slack at FF.
+set tap_lag 0.0
+if {[info exists ::env(TAP_LAG)]} {
+    set tap_lag $::env(TAP_LAG)
+}
 set delay_cell BUFx2_ASAP7_75t_L
 for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
@@ -120,7 +127,7 @@ for {set round 0} {$round < 10} {incr round} {
     set target [expr {[mean $pins] + $partition_insertion}]
     set added 0
     dict for {group arrivals} [tap_arrivals] {
-        set group_target [expr {[string match fill_* $group] ? $target - $fill_port_lead : $target}]
+        set group_target [expr {[string match fill_* $group] ? $target - $fill_port_lead : $target + $tap_lag}]
         set early [expr {$group_target - [mean $arrivals]}]
         puts [format "round %d: %s flops at %.1f ps (%.1f to %.1f), target %.1f ps" $round $group \
             [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $group_target]

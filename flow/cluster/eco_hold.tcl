@@ -10,12 +10,8 @@ save_stage 6_0_routed
 # 25 and 58 ps, HB4 32 and 78 ps. A register takes the smallest cell that brings its hold to
 # the target while its setup keeps the floor; one whose setup cannot pay for it is left and
 # listed. These one-corner sessions read the fill inputs' hold up to 6 ps better than
-# sign-off, whose reference register differs, hence the target of 10 ps. A grade whose strips
-# have less room sets its own target (ECO_HOLD_TARGET).
+# sign-off, whose reference register differs, hence the target of 10 ps.
 set hold_target 10.0
-if {[info exists ::env(ECO_HOLD_TARGET)]} {
-    set hold_target $::env(ECO_HOLD_TARGET)
-}
 set setup_floor 4.0
 set cells {HB1xp67_ASAP7_75t_L 11.0 28.0 HB2xp67_ASAP7_75t_L 18.0 43.0 HB3xp67_ASAP7_75t_L 25.0 58.0 \
     HB4xp67_ASAP7_75t_L 32.0 78.0}
