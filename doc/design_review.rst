@@ -440,6 +440,71 @@ the runs named below come from ``m01-metal-eco-2.1`` and ``m02-metal-signoff-2.1
        tie net dont_touch again. The bench reads ``RECORD`` after every probe step.
      - ``flow/cluster/metal_final.tcl`` (220 spare cells marked); the 2.1 bench.
 
+
+Releases 1.2 and 2.2
+--------------------
+
+The faults below were found in releases 1.1 and 2.1 by simulation at the cluster ports and by
+a reading of the partition's parameter capture. Releases 1.2 and 2.2 mend each of them, and the
+2.2 bench covers each with a test that fails on the 1.1 and 2.1 RTL (``make bench-fix-bad``,
+``make bench-fix-1.1-bad``). The mended tests run inside the named runs of 1.2 and 2.2, since
+sign-off takes at most twelve runs, and alone by their own names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FX-01
+     - A row set aborted at its ninth beat drains one beat every 40 cycles. STATUS reads busy
+       0 during the drain, the next ``START`` commits and arms, and a later operand's beat 0
+       of the aborted row set opens a row set that is written back (2.1), or the next step
+       never ends (1.1).
+     - Serious
+     - STATUS busy and the commit's idle include the drain. A beat that continues the aborted
+       row set is dropped without a framing error, and the aborted row stays marked until a
+       row set opens. The busy port toward the sequencer leaves the drain out, so the step
+       record does not wait for it.
+     - ``test=drain_commit`` (in ``test=framing``)
+   * - FX-02
+     - A row set one beat short is aborted. The resend of its row in the next step gives its
+       first beat to the aborted row set's count, opens at a later operand and never closes,
+       and no further command is accepted.
+     - Serious
+     - The drain also ends at a beat of another row at the port, and at a beat with index 0
+       of an operand that the aborted row set had begun, which starts the row again and waits
+       in the intake until an arm lets it open.
+     - ``test=short_abort`` (in ``test=framing``)
+   * - FX-03
+     - A core reset while the head places the broadcast's words clears their sources, and every
+       partition's shadow registers take zeros or a mix of bits.
+     - Serious
+     - The broadcast's values, counts, seed and seed mark are copies that no reset clears,
+       loaded when the step unit's result is taken.
+     - ``test=broadcast_core_reset`` (in ``test=core_reset``); the top's crossing check with
+       the new reason
+   * - FX-04
+     - A ring reset within 1.5 ring cycles of a record leaves the status unit's request
+       standing, and ``RECORD`` shows the old record after the release.
+     - Moderate
+     - The request of a record sent before a ring reset is dropped while the ring domain is in
+       reset. A record posted during the reset still waits for the release.
+     - ``test=record_ring_reset`` (in ``test=ring_reset``)
+   * - FX-05
+     - A commit that reaches a busy partition is copied when busy falls. The shadow registers,
+       which ring writes may change at any time, are then sampled with no qualifier, and the
+       seed tag reaches a clock gate enable unsynchronized.
+     - Serious
+     - Each change of the synchronized commit flag samples the shadows and the seed tag into a
+       held set within four core cycles of the commit's ring edge; the held set is copied into
+       the working registers once the partition is idle.
+     - ``test=commit_held`` (in ``test=seed``); the partition's crossing check with the new
+       reason
+
 The review's last point, that ``make signoff`` grows to about four hours, is answered by
 running two sign-off runs side by side under ``make -j2``. In ``r07`` the grades' own checks
 also ran side by side, and with a release run started beside them the memory ran out and the
