@@ -1,27 +1,42 @@
 # CHECKS ON EVERY LANDING
 .PHONY: ci model-tests function-partition function-cluster function-eco-partition function-eco-cluster \
 	function-1ghz-partition function-1ghz-cluster function-metal-partition function-metal-cluster \
-	flow-1ghz gate-partition gate-partition-bad \
-	early-partition early-cluster early-1ghz-partition early-1ghz-cluster
+	function-2.2-partition function-2.2-cluster function-1.2-partition function-1.2-cluster \
+	flow-1ghz flow-2.2 gate-partition gate-partition-bad \
+	early-partition early-cluster early-1ghz-partition early-1ghz-cluster early-2.2-partition early-2.2-cluster
 
 CI_OUT := build/ci
 SIGNOFF_JOBS := 12
 
-ci: model-tests function-cluster function-partition function-eco-cluster function-eco-partition \
-	function-1ghz-cluster function-1ghz-partition function-metal-cluster function-metal-partition \
-	bench-metal-releases flow-1ghz early-1ghz-partition early-1ghz-cluster
+# The products, releases 1.2 and 2.2. The targets of the earlier grades stay, and run alone.
+ci: model-tests fix-designs-same function-2.2-cluster function-2.2-partition function-1.2-cluster \
+	function-1.2-partition bench-fix-releases flow-2.2 early-2.2-partition early-2.2-cluster
 
-# The 2.0 sources hold the model of 1.1, so the 1.1 tests stand for both.
-model-tests: eco-sources metal-sources
-	python3 -m pytest tests/model -q
-	python3 -m pytest $(ECO_SOURCES)/tests/model -q
-	python3 -m pytest $(METAL_SOURCES)/tests/model -q
+# The 1.2 sources hold the model of 1.1, and the 2.2 sources that of 2.2.
+model-tests: fix-sources fix-1.1-sources
+	python3 -m pytest $(FIX_1.1_SOURCES)/tests/model -q
+	python3 -m pytest $(FIX_SOURCES)/tests/model -q
 
 # FUNCTION
-# The function checks run once, on the 2.1 sources: lock, design, bench and mutants at both
-# levels, and coverage over the whole RTL at the top. The 1.0, 1.1 and 2.0 configurations keep
-# lock and design. A run that fails stays listed in the pending list. bench-metal-releases
-# runs the 2.1 bench on the RTL of 2.1, 2.0 and 1.1 in the simulator, with its bad case.
+# The function checks run once, on the 2.2 sources: lock, design, bench and mutants at both
+# levels, and coverage over the whole RTL at the top. The 1.2 configurations keep lock and
+# design. A run that fails stays listed in the pending list. bench-fix-releases runs the 2.2
+# bench on the RTL of 2.2 and 1.2 in the simulator, and on that of 2.1 and 1.1 as its bad cases.
+function-2.2-cluster: fix-sources
+	signoff run signoff/opu_cluster_1ghz_fix.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-2.2-cluster
+
+function-2.2-partition: fix-sources
+	signoff run signoff/opu_partition_1ghz_fix.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/function-2.2-partition
+
+function-1.2-cluster: fix-sources fix-1.1-sources
+	signoff run signoff/opu_cluster_fix.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-1.2-cluster
+
+function-1.2-partition: fix-sources fix-1.1-sources
+	signoff run signoff/opu_partition_fix.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-1.2-partition
+
+# The earlier grades' configurations, by themselves.
 function-cluster:
 	signoff run signoff/opu_cluster.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-cluster
 
@@ -48,10 +63,14 @@ function-metal-partition: metal-sources
 	signoff run signoff/opu_partition_1ghz_metal.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/function-metal-partition
 
-# 2.0 PARTITION THROUGH PLACEMENT
-# The 2.0 partition's stages up to detailed placement, with the placement gate, the floorplan
+# 1.0 GHZ PARTITION THROUGH PLACEMENT
+# The 2.2 partition's stages up to detailed placement, with the placement gate, the floorplan
 # and scan check and the equivalence of its synthesized and placed netlists, each also refusing
-# its bad case.
+# its bad case. flow-1ghz does the same for 2.0.
+flow-2.2: fix-sources
+	$(FIX_PARTITION_MAKE) gate-partition gate-partition-bad check-partition check-partition-bad \
+		equiv-partition equiv-partition-bad
+
 flow-1ghz: speed-sources
 	$(SPEED_PARTITION_MAKE) gate-partition gate-partition-bad check-partition check-partition-bad \
 		equiv-partition equiv-partition-bad
@@ -96,6 +115,16 @@ early-1ghz-cluster: speed-sources
 	$(SPEED_CLUSTER_MAKE) synth-cluster
 	signoff run signoff/opu_cluster_1ghz.toml --early $(SPEED_CLUSTER)/synth/opu_cluster.v -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/early-1ghz-cluster
+
+early-2.2-partition: flow-2.2
+	signoff run signoff/opu_partition_1ghz_fix.toml --early $(FIX_PARTITION)/scan_stitch.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early-2.2-partition
+
+early-2.2-cluster: fix-sources
+	$(FIX_PARTITION_MAKE) views-partition
+	$(FIX_CLUSTER_MAKE) synth-cluster
+	signoff run signoff/opu_cluster_1ghz_fix.toml --early $(FIX_CLUSTER)/synth/opu_cluster.v -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early-2.2-cluster
 
 include scripts/checks.mk
 include scripts/levels.mk

@@ -17,9 +17,10 @@ HANDOFF_SDC_BUILD ?= build/handoff_sdc/$(notdir $(HANDOFF_OUT))
 
 # This file is read before the partition's variables are set, so the paths above are expanded
 # in the recipes and the rule below names the stages by their make targets.
-# make handoff gathers every grade, each in its own folder: release 1.1 from the ECO's layouts,
-# 2.0 from its own and 2.1 from its metal change. handoff-1.0 gathers the 1.0 layouts.
-handoff: handoff-1.1 handoff-2.0 handoff-2.1
+# make handoff gathers the two products, releases 1.2 and 2.2, each in its own folder
+# (handoff-1.2 and handoff-2.2 are in the releases' make file). handoff-1.1, handoff-2.0,
+# handoff-2.1 and handoff-1.0 gather the earlier grades alone.
+handoff: handoff-1.2 handoff-2.2
 
 handoff-1.1: eco
 	$(MAKE) --no-print-directory handoff-collect HANDOFF_OUT=build/handoff/1.1 \

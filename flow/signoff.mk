@@ -2,30 +2,29 @@
 .PHONY: signoff signoff-1.0 signoff-partition signoff-cluster own-checks
 
 SIGNOFF_OUT := build/signoff
-# For example --record, or --release for the release bars, for every grade or for one: the
-# clean-checkout release run records 2.0 alone, so that 1.1's record check still holds it to
-# the figures of its own release.
+# For example --record, or --release for the release bars, for every grade or for one, such
+# as SIGNOFF_FLAGS_2.2=--record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_1.1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2.0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1.2 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_2.2 ?= $(SIGNOFF_FLAGS)
 
-# make signoff builds 1.0 as the ECO's start, the 1.1 ECO, release 2.0 and the 2.1 change on it,
-# and signs off each grade. With make -j2 two sign-off runs go side by side. The own checks of
-# the grades then run one grade at a time: their flat timing opens four sessions of about 4 GB,
-# and in r07 two grades' checks beside a top-level sign-off and a release run ran out of
-# memory. 2.1's clock and flat timing figures are then compared with 2.0's. Release 1.0 stays
-# buildable and can be signed off again with signoff-1.0.
+# make signoff builds the two products, releases 1.2 and 2.2, each from synthesis, and signs off
+# both levels of each. With make -j2 two sign-off runs go side by side, and each top waits for
+# its own partition. The own checks of the grades then run one grade at a time: their flat
+# timing opens four sessions of about 4 GB, and in r07 two grades' checks beside a top-level
+# sign-off and a release run ran out of memory. The earlier grades are no longer built here.
+# Each keeps its targets: signoff-1.0, signoff-eco, signoff-1ghz and signoff-metal build and
+# sign off 1.0, 1.1, 2.0 and 2.1 alone.
 .PHONY: signoff-runs
 signoff:
-	$(MAKE) --no-print-directory eco speed
-	$(MAKE) --no-print-directory metal
+	$(MAKE) --no-print-directory fix fix-1.1
 	$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) --no-print-directory -j1 eco-own-checks
-	$(MAKE) --no-print-directory -j1 speed-own-checks
-	$(MAKE) --no-print-directory -j1 metal-own-checks
-	$(MAKE) --no-print-directory metal-compare
+	$(MAKE) --no-print-directory -j1 fix-1.1-own-checks
+	$(MAKE) --no-print-directory -j1 fix-own-checks
 
-signoff-runs: signoff-eco-cluster signoff-1ghz-cluster signoff-metal-cluster
+signoff-runs: signoff-1.2-cluster signoff-2.2-cluster
 
 signoff-1.0: signoff-partition signoff-cluster own-checks
 

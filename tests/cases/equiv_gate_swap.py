@@ -21,11 +21,11 @@ for match in re.finditer(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", text, 
 SWAPS = {"AND": "OR", "OR": "AND", "NAND": "NOR", "NOR": "NAND"}
 
 # GATE BEFORE THE PIN
-# Back from the first SRAM's pin through buffers to the first gate of logic.
+# Back from the first SRAM's pin through buffers and inverters to the first gate of logic.
 srams = sorted(name for name, (cell, _, _) in instances.items() if cell.startswith("fakeram"))
 net = instances[srams[0]][1][pin]
 name = drivers[net]
-while re.match(r"(BUF|HB)", instances[name][0]):
+while re.match(r"(BUF|HB|INV)", instances[name][0]):
     name = drivers[instances[name][1]["A"]]
 
 cell, _, start = instances[name]
