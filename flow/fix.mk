@@ -188,14 +188,16 @@ fix-own-checks: fix
 		SCAN_CLUSTER_NETLISTS="$(FIX_CLUSTER)/views/opu_cluster.v $(FIX_PARTITION)/views/opu_partition.v" \
 		SCAN_CLUSTER_PARTITION_LOGS="$(FIX_SCAN_LOGS)" \
 		SCAN_CLUSTER_TOP_LOGS="$(FIX_CLUSTER)/logs/post_cts.log $(FIX_CLUSTER)/logs/place.log"
+	$(MAKE) --no-print-directory handoff-2.2
 	$(MAKE) --no-print-directory levels levels-bad LEVELS_BUILD=$(FIX_LEVELS) \
 		LEVELS_TOP=$(FIX_CLUSTER)/final/opu_cluster.def LEVELS_PARTITION=$(FIX_PARTITION)/final/opu_partition.def \
 		LEVELS_PARTITION_NETLIST=$(FIX_PARTITION)/views/opu_partition.v LEVELS_BUMPS=$(FIX_CLUSTER)/bumps.txt \
 		LEVELS_TOP_SPEF=$(FIX_CLUSTER)/views/opu_cluster.spef \
 		LEVELS_PARTITION_SPEF=$(FIX_PARTITION)/views/opu_partition.spef \
 		LEVELS_FUNC_SDC=constraints/opu_cluster_1ghz.sdc LEVELS_SHIFT_SDC=constraints/opu_cluster_1ghz_shift.sdc \
+		LEVELS_FLAT_FUNC_SDC=build/handoff/2.2/opu_cluster/opu_cluster_func_CORNER.sdc \
+		LEVELS_FLAT_SHIFT_SDC=build/handoff/2.2/opu_cluster/opu_cluster_shift_CORNER.sdc \
 		LEVELS_IR_RUNS="--partition-run opu_partition-1ghz-fix --top-run opu_cluster-1ghz-fix --sram-floor-mw 2.35"
-	$(MAKE) --no-print-directory handoff-2.2
 	$(MAKE) --no-print-directory lef-pins-bad LEF_PINS_LEF=$(FIX_CLUSTER)/views/opu_cluster.lef \
 		HANDOFF_CHECKS=build/handoff_checks_2.2
 	$(MAKE) --no-print-directory fix-spares-bad
@@ -236,14 +238,16 @@ fix-1.1-own-checks: fix-1.1
 		SCAN_CLUSTER_NETLISTS="$(FIX_1.1_CLUSTER)/views/opu_cluster.v $(FIX_1.1_PARTITION)/views/opu_partition.v" \
 		SCAN_CLUSTER_PARTITION_LOGS="$(FIX_1.1_SCAN_LOGS)" \
 		SCAN_CLUSTER_TOP_LOGS="$(FIX_1.1_CLUSTER)/logs/post_cts.log $(FIX_1.1_CLUSTER)/logs/place.log"
+	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory levels levels-bad LEVELS_BUILD=$(FIX_1.1_LEVELS) \
 		LEVELS_TOP=$(FIX_1.1_CLUSTER)/final/opu_cluster.def \
 		LEVELS_PARTITION=$(FIX_1.1_PARTITION)/final/opu_partition.def \
 		LEVELS_PARTITION_NETLIST=$(FIX_1.1_PARTITION)/views/opu_partition.v LEVELS_BUMPS=$(FIX_1.1_CLUSTER)/bumps.txt \
 		LEVELS_TOP_SPEF=$(FIX_1.1_CLUSTER)/views/opu_cluster.spef \
 		LEVELS_PARTITION_SPEF=$(FIX_1.1_PARTITION)/views/opu_partition.spef \
+		LEVELS_FLAT_FUNC_SDC=build/handoff/1.2/opu_cluster/opu_cluster_func_CORNER.sdc \
+		LEVELS_FLAT_SHIFT_SDC=build/handoff/1.2/opu_cluster/opu_cluster_shift_CORNER.sdc \
 		LEVELS_IR_RUNS="--partition-run opu_partition-fix --top-run opu_cluster-fix"
-	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory lef-pins-bad LEF_PINS_LEF=$(FIX_1.1_CLUSTER)/views/opu_cluster.lef \
 		HANDOFF_CHECKS=build/handoff_checks_1.2
 
@@ -275,3 +279,10 @@ signoff-1.2-cluster: cluster-1.2 fix-sources signoff-1.2-partition
 
 signoff-1.2: signoff-1.2-partition signoff-1.2-cluster
 	$(MAKE) --no-print-directory fix-1.1-own-checks
+
+# PICTURES
+# The committed pictures of the products' routed tops in runs/images.
+.PHONY: release-pictures-fix
+release-pictures-fix: fix fix-1.1
+	python3 scripts/shrink_png.py --factor 4 $(FIX_CLUSTER)/6_detail_route.png runs/images/cluster_route_2.2.png
+	python3 scripts/shrink_png.py --factor 4 $(FIX_1.1_CLUSTER)/6_detail_route.png runs/images/cluster_route_1.2.png

@@ -43,7 +43,8 @@ at SS and FF.
   --report TCL            run TCL in func at SS and then FF in place of the check
   --out DIR               figures and logs ($out)
 
-A SPEF path may hold CORNER, which becomes SS or FF. A level given as a DEF gets its
+A SPEF or SDC path may hold CORNER, which becomes SS or FF; an SDC that names its corner's
+reference register (the hand-off's) sets the port budgets as the top does. A level given as a DEF gets its
 parasitics from the DEF where its SPEF is missing. A session with an unconstrained endpoint
 fails the check.
 EOF
@@ -56,7 +57,8 @@ router=${ROUTER:-openroad -threads 4 -no_splash -exit}
 timer=${TIMER:-sta -no_splash -exit}
 mkdir -p "$out"
 rm -f "$out"/*_export.log
-for input in "$top" "$partition" "$func_sdc" "$shift_sdc" ${report:+"$report"}; do
+for input in "$top" "$partition" "${func_sdc//CORNER/SS}" "${func_sdc//CORNER/FF}" \
+    "${shift_sdc//CORNER/SS}" "${shift_sdc//CORNER/FF}" ${report:+"$report"}; do
   if [ ! -f "$input" ]; then
     echo "FAIL flat timing: $input is missing"
     exit 1
@@ -94,7 +96,7 @@ prepare top "$top" "$top_spef" "$partition_lef" "$partition_lib"
 if [ -n "$report" ]; then
   for corner in SS FF; do
     log=$out/report_$corner.log
-    FLAT_MODE=func FLAT_CORNER=$corner FLAT_SDC=$func_sdc FLAT_PROPAGATED=$propagated \
+    FLAT_MODE=func FLAT_CORNER=$corner FLAT_SDC=${func_sdc//CORNER/$corner} FLAT_PROPAGATED=$propagated \
       FLAT_LIB_DIR=$out/liberty FLAT_STOCK_ICG=$stock_icg FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
       FLAT_TOP_SPEF=${spef[top,$corner]} FLAT_PARTITION_SPEF=${spef[partition,$corner]} \
       $timer "$report" > "$log" 2>&1 || true
@@ -118,7 +120,7 @@ for mode in func shift; do
   sdc=$func_sdc
   [ $mode = shift ] && sdc=$shift_sdc
   for corner in SS FF; do
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_PROPAGATED=$propagated \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=${sdc//CORNER/$corner} FLAT_PROPAGATED=$propagated \
       FLAT_LIB_DIR=$out/liberty FLAT_STOCK_ICG=$stock_icg FLAT_TOP_NETLIST=${netlist[top]} FLAT_PARTITION_NETLIST=${netlist[partition]} \
       FLAT_TOP_SPEF=${spef[top,$corner]} FLAT_PARTITION_SPEF=${spef[partition,$corner]} \
       $timer scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1 &

@@ -18,6 +18,12 @@ LEVELS_IDEAL ?=  # 1 for a stage before the clock tree
 LEVELS_IR_RUNS ?=  # the sign-off run folders that give power, where not the levels' names
 LEVELS_FUNC_SDC ?= constraints/opu_cluster.sdc
 LEVELS_SHIFT_SDC ?= constraints/opu_cluster_shift.sdc
+# Flat timing may read the hand-off's SDCs, one a corner (CORNER in the path), which name the
+# register that the top's constraints take as the port budgets' reference. Run flat, the
+# constraints would take the register nearest the mean of every register in the cluster,
+# partitions' included, where the budgets count from the mean of the top's.
+LEVELS_FLAT_FUNC_SDC ?= $(LEVELS_FUNC_SDC)
+LEVELS_FLAT_SHIFT_SDC ?= $(LEVELS_SHIFT_SDC)
 
 # OpenSTA times the hierarchy as each level's SPEF describes it. The router, which merges the
 # levels into one netlist, timed some paths through partition pins 10 ps apart from it, so it
@@ -34,16 +40,16 @@ levels-bad: flat-timing-bad clock-tree-bad targets-bad flat-ir-bad
 # FLAT TIMING
 flat-timing:
 	$(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
-		--func-sdc $(LEVELS_FUNC_SDC) --shift-sdc $(LEVELS_SHIFT_SDC) --out $(LEVELS_BUILD)/flat_timing
+		--func-sdc $(LEVELS_FLAT_FUNC_SDC) --shift-sdc $(LEVELS_FLAT_SHIFT_SDC) --out $(LEVELS_BUILD)/flat_timing
 
 flat-timing-bad:
 	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
-		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc $(LEVELS_SHIFT_SDC) \
+		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc $(LEVELS_FLAT_SHIFT_SDC) \
 		--out $(LEVELS_BUILD)/flat_timing_bad; then \
 		echo "the flat timing check passed 600 ps of uncertainty"; exit 1; fi
 	@mkdir -p $(LEVELS_BUILD)
 	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) --stock-icg \
-		--func-sdc $(LEVELS_FUNC_SDC) --shift-sdc $(LEVELS_SHIFT_SDC) \
+		--func-sdc $(LEVELS_FLAT_FUNC_SDC) --shift-sdc $(LEVELS_FLAT_SHIFT_SDC) \
 		--out $(LEVELS_BUILD)/flat_timing_stock_icg > $(LEVELS_BUILD)/flat_timing_stock_icg.log 2>&1; then \
 		echo "the flat timing check passed with the registers behind clock gates unclocked in shift"; exit 1; fi
 	@grep 'unconstrained endpoints in shift' $(LEVELS_BUILD)/flat_timing_stock_icg.log
