@@ -295,3 +295,26 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (sign-off draw 396 of 1,980 top windows, the 7 edit windows among them)
      - 9 nets rerouted at the top; every layout byte-identical to the development build's
+   * - ``f01-layout-1.2-2.2``
+     - both
+     - development builds of the 1.2 and 2.2 tops: detailed-route gate at -17.6 ps (write-back
+       enables in the spine), every write-back slice on an early branch, fill inputs at 0 ps
+       of hold at FF with no room for the hold ECO, removal in shift; fixes in the region
+       hook, the port branches, the taps' lag and two ECO hooks
+     - +23.9 (2.2), +61.9 (1.2), top views
+     - 0
+     - +8.8 (2.2), +9.0 (1.2), top views at FF
+     - 0
+     - 0
+     - 2.2 top 1,619 hold and 2 removal delay cells; 1.2 top 353 hold cells
+   * - ``r10-release-1.2-2.2``
+     - both
+     - sign-off with --record on the development build of 5c5e68a's layout inputs: SIGNOFF PASS
+       at all four levels (partitions 28 checks, tops 29); every own check of 1.2 and 2.2
+       passing; the first top runs stopped when the kernel ran out of memory
+     - +34.6 / +18.9 (2.2 partition / top), +69.8 / +60.0 (1.2)
+     - 0
+     - +6.5 / +7.0 (2.2), +8.5 / +6.4 (1.2)
+     - 0
+     - 0 (sampled windows)
+     - partition 5,264.9 um2 of cells (2.2), 5,046.9 um2 (1.2)

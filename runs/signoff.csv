@@ -27,6 +27,20 @@ opu_cluster-1ghz,setup_slack_ns,0.012296
 opu_cluster-1ghz,synth_cells,17585
 opu_cluster-1ghz,timed_endpoints,31685
 opu_cluster-1ghz,wire_length_um,218403
+opu_cluster-1ghz-fix,bench_lane_row_cycles,1024
+opu_cluster-1ghz-fix,cell_area_um2,3953.02
+opu_cluster-1ghz-fix,core_area_um2,195300
+opu_cluster-1ghz-fix,die_area_um2,195537
+opu_cluster-1ghz-fix,excepted_endpoints,634
+opu_cluster-1ghz-fix,exceptions,18
+opu_cluster-1ghz-fix,hold_slack_ns,0.006984
+opu_cluster-1ghz-fix,max_delays_ns,1
+opu_cluster-1ghz-fix,period_ns,1
+opu_cluster-1ghz-fix,power_mw,135.398
+opu_cluster-1ghz-fix,setup_slack_ns,0.018856
+opu_cluster-1ghz-fix,synth_cells,18133
+opu_cluster-1ghz-fix,timed_endpoints,32581
+opu_cluster-1ghz-fix,wire_length_um,198284
 opu_cluster-1ghz-metal,bench_lane_row_cycles,1024
 opu_cluster-1ghz-metal,cell_area_um2,4152.79
 opu_cluster-1ghz-metal,core_area_um2,195300
@@ -55,6 +69,20 @@ opu_cluster-eco,setup_slack_ns,0.067511
 opu_cluster-eco,synth_cells,17655
 opu_cluster-eco,timed_endpoints,31685
 opu_cluster-eco,wire_length_um,192738
+opu_cluster-fix,bench_lane_row_cycles,1024
+opu_cluster-fix,cell_area_um2,3827.73
+opu_cluster-fix,core_area_um2,195300
+opu_cluster-fix,die_area_um2,195537
+opu_cluster-fix,excepted_endpoints,634
+opu_cluster-fix,exceptions,18
+opu_cluster-fix,hold_slack_ns,0.006377
+opu_cluster-fix,max_delays_ns,1.176
+opu_cluster-fix,period_ns,1.176
+opu_cluster-fix,power_mw,115.506
+opu_cluster-fix,setup_slack_ns,0.06004
+opu_cluster-fix,synth_cells,18280
+opu_cluster-fix,timed_endpoints,32581
+opu_cluster-fix,wire_length_um,201643
 opu_partition,bench_lane_row_cycles,1024
 opu_partition,cell_area_um2,4966.36
 opu_partition,core_area_um2,20019.4
@@ -83,6 +111,20 @@ opu_partition-1ghz,setup_slack_ns,0.027487
 opu_partition-1ghz,synth_cells,26160
 opu_partition-1ghz,timed_endpoints,29860
 opu_partition-1ghz,wire_length_um,217274
+opu_partition-1ghz-fix,bench_lane_row_cycles,1024
+opu_partition-1ghz-fix,cell_area_um2,5264.85
+opu_partition-1ghz-fix,core_area_um2,20019.4
+opu_partition-1ghz-fix,die_area_um2,20672.4
+opu_partition-1ghz-fix,excepted_endpoints,756
+opu_partition-1ghz-fix,exceptions,8
+opu_partition-1ghz-fix,hold_slack_ns,0.006512
+opu_partition-1ghz-fix,max_delays_ns,1
+opu_partition-1ghz-fix,period_ns,1
+opu_partition-1ghz-fix,power_mw,16.2959
+opu_partition-1ghz-fix,setup_slack_ns,0.034561
+opu_partition-1ghz-fix,synth_cells,26581
+opu_partition-1ghz-fix,timed_endpoints,30488
+opu_partition-1ghz-fix,wire_length_um,223153
 opu_partition-1ghz-metal,bench_lane_row_cycles,1024
 opu_partition-1ghz-metal,cell_area_um2,5145.91
 opu_partition-1ghz-metal,core_area_um2,20019.4
@@ -111,3 +153,17 @@ opu_partition-eco,setup_slack_ns,0.084899
 opu_partition-eco,synth_cells,25623
 opu_partition-eco,timed_endpoints,29864
 opu_partition-eco,wire_length_um,216770
+opu_partition-fix,bench_lane_row_cycles,1024
+opu_partition-fix,cell_area_um2,5046.88
+opu_partition-fix,core_area_um2,20019.4
+opu_partition-fix,die_area_um2,20672.4
+opu_partition-fix,excepted_endpoints,756
+opu_partition-fix,exceptions,8
+opu_partition-fix,hold_slack_ns,0.008489
+opu_partition-fix,max_delays_ns,1.176
+opu_partition-fix,period_ns,1.176
+opu_partition-fix,power_mw,13.9331
+opu_partition-fix,setup_slack_ns,0.069811
+opu_partition-fix,synth_cells,25969
+opu_partition-fix,timed_endpoints,30488
+opu_partition-fix,wire_length_um,223120
