@@ -23,8 +23,7 @@ The mends (interface, specification, design review rows FX-01 to FX-05):
   during it gives `param_error`. The drain ends at the 256th counted beat, at a beat of another
   row, or at a beat that starts the aborted row again, which waits for the next arm. Beats that
   continue the aborted row set are dropped without a framing error. The step record does not
-  wait for a drain. Before, a commit and an arm landed in the drain, and beats of the aborted
-  row set could open a row set that was written back, or a short one could stop the cluster.
+  wait for a drain, and no beat of an aborted row set is written back.
 - Each commit samples the shadow registers into a held set at once; the working registers take
   the held set once the partition is idle.
 - The broadcast's values are copies that no reset clears, so a core reset during a broadcast
@@ -99,7 +98,10 @@ pinned thread counts), unless another run is named. The closure of both tops is 
 | Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows) | 0 and 0 | sign-off routing, drc |
 | Peak power, cluster, at TT | | 115.5 mW (13.93 mW a partition) | 115.8 mW | sign-off power |
 
-Size. The requirements estimate about 223,000 instances for the cluster. Synthesis gives 26,581 cells a partition and 18,133 in the top of 2.2, 230,781 in all; the placed 2.2 cluster holds 282,955 instances, taps and spare cells included (`make fix-own-checks`). For 1.2: 25,969 a partition, 264,761 placed instances.
+Size. The requirements estimate about 223,000 instances for the cluster. Synthesis gives
+26,581 cells a partition and 18,133 in the top of 2.2, 230,781 in all, and the placed 2.2
+cluster holds 282,955 instances, taps and spare cells included (`make fix-own-checks`). For
+1.2: 25,969 a partition and 18,280 in the top, 264,761 placed instances.
 
 ## Layout of the products
 
