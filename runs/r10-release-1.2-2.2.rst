@@ -46,6 +46,13 @@ Verdicts
      - +6.4 ps
      - 115.5 mW
 
+Release bars
+------------
+
+After the records were committed (bb7c246), both partitions ran with ``--release`` on the same
+layouts: ``opu_partition-1ghz-fix`` and ``opu_partition-fix`` SIGNOFF PASS, 29 checks each,
+record 16 of 16. The tops' release runs, about an hour each, were not run.
+
 Not applicable at each level: frozen (both products are new layouts), rebuilt, faults,
 record (the first run of each name, whose ``--record`` wrote its figures) and antenna; levels
 at the partitions.

@@ -46,9 +46,11 @@ pinned thread counts), unless another run is named. The closure of both tops is 
   checks each).
 - Own checks: every check of `make fix-own-checks` (2.2) and `make fix-1.1-own-checks` (1.2)
   passed, and every bad case was refused.
-- Not yet run: one uninterrupted `make signoff` from a clean checkout of these commits, and
-  `--release` at any of the four levels; the records in `runs/signoff.csv` for the four new
-  names were written by the runs above and committed.
+- Release bars: both partitions pass `--release` on the same layouts (29 checks each, record
+  16 of 16). The records in `runs/signoff.csv` for the four new names were written by the
+  `--record` runs above and committed.
+- Not yet run: one uninterrupted `make signoff` from a clean checkout, and `--release` at the
+  two tops.
 
 ### Targets of release 2.2 (1.0 GHz)
 
@@ -155,8 +157,9 @@ Closed:
 
 Open:
 - Not yet run for 1.2 and 2.2: one uninterrupted `make signoff` from a clean checkout, and
-  `--release` at the four levels. The `r10` runs ran on the development build, whose layouts
-  the layout inputs of 5c5e68a give (layouts repeat exactly at the pinned thread counts).
+  `--release` at the two tops (the partitions pass it). The `r10` runs ran on the development
+  build, whose layouts the layout inputs of 5c5e68a give (layouts repeat exactly at the pinned
+  thread counts).
 - Mutants: three survivors at both tops lie in the mended code (the `quiet` condition of
   `fill_intake` in `u_part2`, the held seed's clock gate enable in `u_part3`, the expected
   index of a continuing drain beat in `u_part7`), since the tests of the mended rules drive
