@@ -469,7 +469,7 @@ sign-off takes at most twelve runs, and alone by their own names.
        row set is dropped without a framing error, and the aborted row stays marked until a
        row set opens. The busy port toward the sequencer leaves the drain out, so the step
        record does not wait for it.
-     - ``test=drain_commit`` (in ``test=framing``)
+     - ``test=drain_commit`` (in ``test=framing``), in all eight partitions at once
    * - FX-02
      - A row set one beat short is aborted. The resend of its row in the next step gives its
        first beat to the aborted row set's count, opens at a later operand and never closes,
@@ -478,7 +478,8 @@ sign-off takes at most twelve runs, and alone by their own names.
      - The drain also ends at a beat of another row at the port, and at a beat with index 0
        of an operand that the aborted row set had begun, which starts the row again and waits
        in the intake until an arm lets it open.
-     - ``test=short_abort`` (in ``test=framing``)
+     - ``test=short_abort`` (in ``test=framing``), in all eight partitions at once, also with
+       a row cut after beat 0 of an operand it had not begun
    * - FX-03
      - A core reset while the head places the broadcast's words clears their sources, and every
        partition's shadow registers take zeros or a mix of bits.
@@ -502,8 +503,8 @@ sign-off takes at most twelve runs, and alone by their own names.
      - Each change of the synchronized commit flag samples the shadows and the seed tag into a
        held set within four core cycles of the commit's ring edge; the held set is copied into
        the working registers once the partition is idle.
-     - ``test=commit_held`` (in ``test=seed``); the partition's crossing check with the new
-       reason
+     - ``test=commit_held`` (in ``test=seed``), in all eight partitions at once, with late
+       ``LR_T`` and ``SEED`` writes; the partition's crossing check with the new reason
 
 The review's last point, that ``make signoff`` grows to about four hours, is answered by
 running two sign-off runs side by side under ``make -j2``. In ``r07`` the grades' own checks

@@ -346,8 +346,10 @@ While it drains and the partition may not open a row set (it is not armed, or it
 count has already been opened), the port takes only beats of the aborted row, each only
 after it was seen waiting at the port, which gives at most one beat every two cycles.
 STATUS bit 1 (busy) is high through the drain. A beat that starts the row again while the
-partition may not open a row set waits in the partition. ``fill_ready`` stays low and
-STATUS busy is low until a ``step_arm`` that arms the partition lets it open.
+partition may not open a row set waits in the partition. Where the port's count has not
+ended the drain, the port can take the next beat of the row before the partition has seen
+the restart, and that beat waits behind it. ``fill_ready`` then stays low and STATUS busy
+is low until a ``step_arm`` that arms the partition lets it open.
 
 No beat of an aborted row set is ever written back. A source that sends the row again
 loses only the broken row set, and every step ends with a record.

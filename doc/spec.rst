@@ -898,19 +898,28 @@ only values that were written over the ring, whatever ring writes follow the com
 Verification
 ~~~~~~~~~~~~
 
-Verification of 1.2 and 2.2 must show these cases at the cluster ports on both grades:
+Verification of 1.2 and 2.2 must show these cases at the cluster ports on both grades. The
+fill cases run in every partition at once, each with a row of its own, and are checked per
+partition.
 
-* Row R of partition 0 aborted at its ninth beat by a beat of another row with beat index
-  8, whose other 247 beats then come one every 40 core cycles. STATUS of partition 0 reads
-  busy 1 through the drain. A ``START`` sent right after that step's record, with count 1
-  for partition 0, gives ``ERR_PARAM`` with fill error bits 0. The resend of R, queued
-  whole behind the remaining beats, waits at the port, and the next ``START`` updates R and
-  writes it back once, with the right data and ``ERR_NONE``.
-* Row R sent with 255 beats (beat 29 of the third operand missing) gives ``ERR_FILL`` with
-  fill error bit 0. A ``START`` with count 1 and the resend of R (256 beats) then update R
-  and write it back once, in that step or, where that step's record is ``ERR_PARAM`` for
-  partition 0, in the step after it. Every step ends with a record, and ``cmd_ready``
-  returns after each.
+
+* Row R aborted at its ninth beat by a beat of another row with beat index 8, whose other
+  247 beats then come one every 40 to 47 core cycles. STATUS reads busy 1 through the drain.
+  A ``START`` sent right after that step's record gives ``ERR_PARAM`` with fill error bits 0,
+  and no partition shows ``fill_error`` after that arm. The resend of R, queued whole behind
+  the remaining beats, waits at the port, and the next ``START`` updates R and writes it back
+  once, with the right data and ``ERR_NONE``.
+* Row R sent with 255 beats (one beat of the third operand missing) gives ``ERR_FILL`` with
+  every fill error bit set. A ``START`` with count 1 and the resend of R (256 beats) then
+  update R and write it back once, in that step or, in a partition whose STATUS shows
+  ``param_error`` after it, in the step after it. Every step ends with a record, and
+  ``cmd_ready`` returns after each.
+* Row R cut short after beat 0 of an operand that the aborted row set had not begun, and
+  the resend of R starting with that operand, whose beat 0 starts the row again. R is
+  written back once.
+* A commit carrying a new seed that reaches the partitions while they drain, followed on
+  the ring by writes to ``LR_T`` and ``SEED`` of every partition. The step uses the
+  committed values, and the next commit loads the later ones.
 * A core reset during the broadcast, after which each partition register 0x00 to 0x06
   holds its earlier value or the value of a broadcast word that reached it.
 * A ring reset just after a record is posted, after which ``RECORD`` reads 0, and a record
