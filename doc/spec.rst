@@ -904,7 +904,8 @@ partition.
 
 
 * Row R aborted at its ninth beat by a beat of another row with beat index 8, whose other
-  247 beats then come one every 40 to 47 core cycles. STATUS reads busy 1 through the drain.
+  247 beats then come one every 40 to 47 core cycles, one operand at a time in turn.
+  STATUS reads busy 1 through the drain.
   A ``START`` sent right after that step's record gives ``ERR_PARAM`` with fill error bits 0,
   and no partition shows ``fill_error`` after that arm. The resend of R, queued whole behind
   the remaining beats, waits at the port, and the next ``START`` updates R and writes it back
@@ -916,7 +917,7 @@ partition.
   ``cmd_ready`` returns after each.
 * Row R cut short after beat 0 of an operand that the aborted row set had not begun, and
   the resend of R starting with that operand, whose beat 0 starts the row again. R is
-  written back once.
+  written back once. The case runs four times, so that each partition cuts each operand.
 * A commit carrying a new seed that reaches the partitions while they drain, followed on
   the ring by writes to ``LR_T`` and ``SEED`` of every partition. The step uses the
   committed values, and the next commit loads the later ones.
