@@ -318,3 +318,15 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (sampled windows)
      - partition 5,264.9 um2 of cells (2.2), 5,046.9 um2 (1.2)
+   * - ``r11-release-bars-1.2-2.2``
+     - both
+     - release bars: partitions SIGNOFF PASS with --release inside make signoff from a clean
+       checkout of 7de5c5b (layouts byte for byte those of r10), tops SIGNOFF PASS with
+       --release on the r10 build; the three mended-code mutants caught at both tops with the
+       bench of dcbd809
+     - +34.6 / +18.9 (2.2 partition / top), +69.8 / +60.0 (1.2)
+     - 0
+     - +6.5 / +7.0 (2.2), +8.5 / +6.4 (1.2)
+     - 0
+     - 0 (sampled windows)
+     - unchanged from r10

@@ -37,20 +37,25 @@ RTL, are in `fix/bench.patch`.
 ## State
 
 Figures are from run `r10-release-1.2-2.2` on the development build made from the layout
-inputs of commit 5c5e68a, which later commits leave unchanged (layouts repeat exactly at the
-pinned thread counts), unless another run is named. The closure of both tops is in run record
-`f01-layout-1.2-2.2`.
+inputs of commit 5c5e68a, which later commits leave unchanged, unless another run is named.
+Run `r11-release-bars-1.2-2.2` built both products again from a clean checkout: its four
+final DEF and GDS files are byte for byte those of the development build. The closure of both
+tops is in run record `f01-layout-1.2-2.2`.
 
-- Sign-off: SIGNOFF PASS with `--record` at all four levels, `opu_partition-1ghz-fix` and
-  `opu_partition-fix` (28 checks each), `opu_cluster-1ghz-fix` and `opu_cluster-fix` (29
+- Sign-off: SIGNOFF PASS with `--record` at all four levels in `r10`, `opu_partition-1ghz-fix`
+  and `opu_partition-fix` (28 checks each), `opu_cluster-1ghz-fix` and `opu_cluster-fix` (29
   checks each).
+- Release bars (`r11`): both partitions SIGNOFF PASS with `--release` (29 checks each, record
+  16 of 16) inside `make -j2 signoff` from a clean checkout of 7de5c5b; both tops SIGNOFF PASS
+  with `--release` (30 checks each, record 16 of 16) on the development build, with the bench
+  of 7dcebc0.
+  In that `make signoff` the tops' release runs had passed 39 checks between them, none
+  failed, when the session ended; routing, DRC, IR, gate-level simulation, mutants, levels,
+  goals and record had not finished there, and the own checks had not started.
 - Own checks: every check of `make fix-own-checks` (2.2) and `make fix-1.1-own-checks` (1.2)
-  passed, and every bad case was refused.
-- Release bars: both partitions pass `--release` on the same layouts (29 checks each, record
-  16 of 16). The records in `runs/signoff.csv` for the four new names were written by the
-  `--record` runs above and committed.
-- Not yet run: one uninterrupted `make signoff` from a clean checkout, and `--release` at the
-  two tops.
+  passed in `r10`, and every bad case was refused.
+- Bench (dcbd809, 3364bad): the three mutants that survived in the mended code are caught at
+  both tops (`r11`).
 
 ### Targets of release 2.2 (1.0 GHz)
 
@@ -144,7 +149,11 @@ Closed:
   the mended rules and twelve points where the interface was false or silent.
 - The 2.2 bench: each of the five tests of the mended rules fails on the 1.1 and 2.1 RTL and
   passes on the 1.2 and 2.2 RTL, in twelve runs with every row of the record table reached
-  (`make bench-fix-releases`, in CI).
+  (`make bench-fix-releases`, in CI). The drain, cut-row and held-commit cases run in all
+  eight partitions at once, and the cut-row case in four rounds, so that each partition cuts
+  each operand.
+- The three mutants of `r10` that survived in the mended code (`u_part2`, `u_part3`,
+  `u_part7`) are caught at both tops by that bench (`r11`).
 - The crossing waivers of the parameter set, the broadcast and the last record, rewritten for
   the mended RTL and passing the crossing checks of all four levels; the older configurations
   keep their reasons, with a note where those fail.
@@ -152,19 +161,34 @@ Closed:
   SIGNOFF PASS at all four levels, setup at SS +34.6 and +18.9 ps (2.2 partition and top),
   +69.8 and +60.0 ps (1.2), hold +6.5, +7.0, +8.5 and +6.4 ps.
 - Every own check of both releases passing, each bad case refused (`r10`).
-- CI (`.ci/run`) passed on a clean clone of 1d4d161 with only the system paths and an empty
-  HOME in 29 min (1,740 s), beside two sign-off runs and the own checks of 1.2.
+- The release bars at all four levels (`r11`): partitions inside `make signoff` from a clean
+  checkout, tops on the development build, whose layouts that checkout reproduced byte for
+  byte.
+- CI (`.ci/run`) passed on a clean clone of 14b0f7a with only the system paths and an empty
+  HOME in 57 min (3,415 s), beside the sign-off runs of `r11`.
 
 Open:
-- Not yet run for 1.2 and 2.2: one uninterrupted `make signoff` from a clean checkout, and
-  `--release` at the two tops (the partitions pass it). The `r10` runs ran on the development
-  build, whose layouts the layout inputs of 5c5e68a give (layouts repeat exactly at the pinned
-  thread counts).
-- Mutants: three survivors at both tops lie in the mended code (the `quiet` condition of
-  `fill_intake` in `u_part2`, the held seed's clock gate enable in `u_part3`, the expected
-  index of a continuing drain beat in `u_part7`), since the tests of the mended rules drive
-  partition 0 only. Better tests, with those cases in every partition at once, are not yet
-  written. The older survivors stay as listed at the earlier tags.
+- One uninterrupted `make signoff` from a clean checkout: the call of `r11` (7de5c5b) passed
+  both partitions' release runs, but its tops' runs were still going when the session ended,
+  so its own checks never started. The partitions' runs took about 140 minutes each at
+  `-j 4`, against about 30 at `-j 7` in `r10`, with the other runs of `r11` and CI beside
+  them.
+- Not run with the bench of 3364bad, the last: the gate-level simulations (gatesim) at all
+  four levels, the sign-off bench checks at the tops and at the 1.2 partition, and the tops'
+  mutants (run with the bench of dcbd809, which differs only in the edge-value step). CI runs
+  its bench, coverage and mutants at both 2.2 levels, and `make bench-fix-releases` runs it on
+  the RTL of all four releases in the simulator.
+- Mutants that survive at both tops (`r11`, bench of dcbd809): one, the write-back packer's
+  slot clock gate enable with its element term stuck at 1 (`u_part6`, also a survivor in
+  `r10`). By reading of the credit loop and a scratch stress of partition 6's write-back, no
+  input at the ports can show it, but no proof was run. At both partitions (`r11`, bench of
+  7de5c5b): three. The one in `stochastic_round` (an infinite first moment rounded as NaN) is
+  answered by an edge-value step in 3364bad, which fails on a scratch copy of the RTL with
+  that mutant; the sign-off mutant check with that bench did not finish in the session. The
+  other two are in `bf16_mul` (the high exponent's underflow compare) and `rsqrt_seed` (the
+  half value's flush at exponent 1). Each turns a flushed zero into a subnormal of the same
+  sign, and its only consumer (`fp32_add`, `bf16_mul_round`) reads a subnormal operand as
+  zero of its sign, so by reading neither can reach an output; no proof was run.
 - The 1.2 top's `core_clk` skew is 99.6 ps at SS, 0.4 ps under the 100 ps limit: its strip
   and spine taps stand 25 ps late for the fill inputs' hold, and the write-back slices are the
   latest sinks.
