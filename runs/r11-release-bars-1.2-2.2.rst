@@ -152,7 +152,7 @@ development build were in their last forty minutes at its start.
   checks each, record 16 of 16, setup +34.6 and +69.8 ps, hold +6.5 and +8.5 ps, 16.30 and
   13.93 mW, the same figures as ``r10``. Their bench is that of 7de5c5b.
 * ``opu_cluster-1ghz-fix`` and ``opu_cluster-fix``: their release runs had passed 39 checks
-  between them, none failed, when the session ended (size, structure, design, LVS, RTL,
+  between them, none failed, when the session ended (lock, size, structure, design, LVS, RTL,
   crossings, equivalence, parasitics, electrical, corners, slack, placement and the clock and
   constraint checks at both; bench, coverage, grid, macros and power at one). Routing, DRC,
   IR, gate-level simulation, mutants, levels, goals and record had not finished. The run was
