@@ -187,3 +187,7 @@ Not run
   bench on the RTL of all four releases in the simulator.
 * No proof was run for the three mutants taken as unobservable (90 at the tops, 2 and 16 at the
   partitions).
+* Bench weaknesses seen while writing the tests: commit_held and the edge-value step rely on
+  the head placing its broadcast words in the ring gaps that the bench leaves (a move of that
+  timing fails them, it does not pass them silently); short_abort's branch for a
+  ``param_error`` after the cut is never taken on the 1.2 and 2.2 RTL.

@@ -189,6 +189,10 @@ Open:
   half value's flush at exponent 1). Each turns a flushed zero into a subnormal of the same
   sign, and its only consumer (`fp32_add`, `bf16_mul_round`) reads a subnormal operand as
   zero of its sign, so by reading neither can reach an output; no proof was run.
+- Bench weaknesses: commit_held and the edge-value step with c1 = -1 rely on the head
+  placing its broadcast words in the ring gaps that the bench leaves, and fail, not pass, if
+  that timing moves; short_abort's branch for a `param_error` after the cut is never taken on
+  the 1.2 and 2.2 RTL.
 - The 1.2 top's `core_clk` skew is 99.6 ps at SS, 0.4 ps under the 100 ps limit: its strip
   and spine taps stand 25 ps late for the fill inputs' hold, and the write-back slices are the
   latest sinks.
