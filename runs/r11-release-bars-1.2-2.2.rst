@@ -151,12 +151,12 @@ development build were in their last forty minutes at its start.
 * ``opu_partition-1ghz-fix`` and ``opu_partition-fix``: SIGNOFF PASS with ``--release``, 29
   checks each, record 16 of 16, setup +34.6 and +69.8 ps, hold +6.5 and +8.5 ps, 16.30 and
   13.93 mW, the same figures as ``r10``. Their bench is that of 7de5c5b.
-* ``opu_cluster-1ghz-fix`` and ``opu_cluster-fix``: their release runs had passed 39 checks
-  between them, none failed, when the session ended (lock, size, structure, design, LVS, RTL,
-  crossings, equivalence, parasitics, electrical, corners, slack, placement and the clock and
-  constraint checks at both; bench, coverage, grid, macros and power at one). Routing, DRC,
-  IR, gate-level simulation, mutants, levels, goals and record had not finished. The run was
-  stopped with the session, so the own checks never started.
+* ``opu_cluster-1ghz-fix`` and ``opu_cluster-fix``: at the last look before the session
+  landed, each release run had passed 25 checks and failed none (lock, size, structure,
+  design, LVS, RTL, crossings, equivalence, parasitics, electrical, corners, slack,
+  placement, clocks, constraints, exceptions, SDC, grid, macros, power, IR, routing, bench,
+  coverage, gate-level simulation). Mutants, DRC, levels, goals and record had not finished.
+  The run stops with the session, so the own checks never started.
 
 The partitions' runs took about 140 minutes each at ``-j 4``, against about 30 at ``-j 7`` in
 ``r10``: the checks of the function group compile the cluster bench and its netlists in
@@ -184,7 +184,9 @@ Not run
   bench of dcbd809, which lacks only the edge-value step), and the partitions' mutants (a run
   of the 2.2 partition with ``--only bench,mutants`` was started and did not finish). CI
   runs the bench, coverage and mutants of both 2.2 levels; ``make bench-fix-releases`` runs the
-  bench on the RTL of all four releases in the simulator.
+  bench on the RTL of all four releases in the simulator. The 2.2 partition's sign-off bench
+  check with the bench of 3364bad passed, 16 of 16 items (``--only bench,mutants``; its
+  mutants did not finish).
 * No proof was run for the three mutants taken as unobservable (90 at the tops, 2 and 16 at the
   partitions).
 * Bench weaknesses seen while writing the tests: commit_held and the edge-value step rely on

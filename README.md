@@ -49,9 +49,9 @@ tops is in run record `f01-layout-1.2-2.2`.
   16 of 16) inside `make -j2 signoff` from a clean checkout of 7de5c5b; both tops SIGNOFF PASS
   with `--release` (30 checks each, record 16 of 16) on the development build, with the bench
   of 7dcebc0.
-  In that `make signoff` the tops' release runs had passed 39 checks between them, none
-  failed, when the session ended; routing, DRC, IR, gate-level simulation, mutants, levels,
-  goals and record had not finished there, and the own checks had not started.
+  In that `make signoff` each top's release run had passed 25 checks and failed none at the
+  last look before landing; mutants, DRC, levels, goals and record had not finished there, and
+  the own checks had not started.
 - Own checks: every check of `make fix-own-checks` (2.2) and `make fix-1.1-own-checks` (1.2)
   passed in `r10`, and every bad case was refused.
 - Bench (dcbd809, 3364bad): the three mutants that survived in the mended code are caught at
@@ -177,7 +177,8 @@ Open:
   four levels, the sign-off bench checks at the tops and at the 1.2 partition, and the tops'
   mutants (run with the bench of dcbd809, which differs only in the edge-value step). CI runs
   its bench, coverage and mutants at both 2.2 levels, and `make bench-fix-releases` runs it on
-  the RTL of all four releases in the simulator.
+  the RTL of all four releases in the simulator. The 2.2 partition's sign-off bench check with
+  it passed (16 of 16 items, `r11`).
 - Mutants that survive at both tops (`r11`, bench of dcbd809): one, the write-back packer's
   slot clock gate enable with its element term stuck at 1 (`u_part6`, also a survivor in
   `r10`). By reading of the credit loop and a scratch stress of partition 6's write-back, no
