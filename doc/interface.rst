@@ -342,11 +342,12 @@ The aborted row set drains from its abort until the first of these:
 * a beat of another row waits at the cluster port;
 * a beat of the aborted row starts the row again.
 
-While it drains and the partition may not open a row set (it is not armed, or its armed
-count has already been opened), the port takes only beats of the aborted row, each only
-after it was seen waiting at the port, which gives at most one beat every two cycles.
-STATUS bit 1 (busy) is high through the drain. A beat that starts the row again while the
-partition may not open a row set waits in the partition. Where the port's count has not
+While it drains, the port takes only beats of the aborted row, each only after it was seen
+waiting at the port, which gives at most one beat every two cycles. A beat of another row
+that ends the drain is the first beat of a row set, and it is taken only as Row ordering
+allows. STATUS bit 1 (busy) is high through the drain. A beat that starts the row again
+while the partition may not open a row set (it is not armed, or its armed count has
+already been opened) waits in the partition. Where the port's count has not
 ended the drain, the port can take the next beat of the row before the partition has seen
 the restart, and that beat waits behind it. ``fill_ready`` then stays low and STATUS busy
 is low until a ``step_arm`` that arms the partition lets it open.

@@ -17,15 +17,18 @@ fix-1.1: partition-1.2 cluster-1.2
 # Made like those of the earlier grades, but remade whenever the content stamp of the patches
 # and originals changes, so that a patch named on the command line in place of the one in fix/
 # takes effect even where its file is older than the tree.
+# fix/rtl_record_drain.patch holds the later mends of RECORD behind an earlier hand-over and of
+# the owed-beat count after a drain, and applies to both products.
 FIX_RTL_PATCH ?= fix/rtl.patch
 FIX_BENCH_PATCH ?= fix/bench.patch
 FIX_1.1_RTL_PATCH ?= fix/rtl_1.1.patch
+FIX_MEND_PATCH ?= fix/rtl_record_drain.patch
 
 FIX_SOURCES := build/fix/src
 FIX_PATCHES := eco/rtl.patch eco/bench.patch speed/rtl.patch metal/rtl.patch metal/bench.patch \
-	$(FIX_RTL_PATCH) $(FIX_BENCH_PATCH)
+	$(FIX_RTL_PATCH) $(FIX_MEND_PATCH) $(FIX_BENCH_PATCH)
 FIX_1.1_SOURCES := build/fix_1.1/src
-FIX_1.1_PATCHES := eco/rtl.patch eco/bench.patch $(FIX_1.1_RTL_PATCH)
+FIX_1.1_PATCHES := eco/rtl.patch eco/bench.patch $(FIX_1.1_RTL_PATCH) $(FIX_MEND_PATCH)
 FIX_ORIGINALS := $(wildcard rtl/*.sv tb/* sim/* model/*.py tests/model/*.py)
 
 # $(call patched_sources,folder,patches): a fresh copy with the patches applied, synced by
