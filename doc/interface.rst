@@ -352,8 +352,10 @@ ended the drain, the port can take the next beat of the row before the partition
 the restart, and that beat waits behind it. ``fill_ready`` then stays low and STATUS busy
 is low until a ``step_arm`` that arms the partition lets it open.
 
-No beat of an aborted row set is ever written back. A source that sends the row again
-loses only the broken row set, and every step ends with a record.
+No beat of an aborted row set is ever written back. A source that gives a row set up
+before its 256th beat must begin the next row set of that row with the operand that the
+broken row set began with. A source that sends the row again then loses only the broken
+row set, and every step ends with a record.
 
 The partition sees each beat one cycle after the cluster port took it, and must take
 every such beat. It counts the beats taken at the port itself (``fill_peek_valid`` and
@@ -378,8 +380,8 @@ which takes one cycle. Without a match, ``fill_ready`` rises, the beat is accept
 its row takes an entry. With a match, ``fill_ready`` stays low until that entry is
 released. An entry is released in the cycle after ``wb_taken`` reports the last (384th)
 write-back beat of its row set, or when its row set is aborted. With no match and a free
-staging half, the next row set's first beat is taken at the earliest 5 ``core_clk`` cycles
-(5.88 ns at 850 MHz, 5.0 ns at 1.0 GHz) after the 256th beat of the last.
+staging half, the next row set's first beat is taken at the earliest 4 ``core_clk`` cycles
+(4.70 ns at 850 MHz, 4.0 ns at 1.0 GHz) after the 256th beat of the last.
 
 So no first beat of row R is accepted at the cluster port while a write-back beat of
 an earlier row set of R has not been taken at the cluster port. A beat kept after a
@@ -494,7 +496,9 @@ Commands
      - [31:0] t
      - Starts step t
 
-A set command is accepted whenever ``cmd_ready`` is high and takes effect at the next
+Outside a reset, ``cmd_ready`` is high whenever no start is in flight and the status queue
+has room, a record being counted from the acceptance of its command, so a command is then
+accepted in the cycle in which it is offered. A set command takes effect at the next
 start. Every staging value is 0 after ``core_rst_n``.
 
 A start with t = 0, or with beta1 or beta2 not strictly between 0 and 1 (a NaN
