@@ -26,11 +26,41 @@ proc bus_pin {iterm index} {
 
 # A copy of the synchronized reset from the pipeline reaches cells of every region, so its net
 # ties no cell to the spine. Otherwise a slice's clock gate enable that takes one stays in the
-# spine, and the slice's port paths cross the die twice.
+# spine, and the slice's port paths cross the die twice. The same holds for a reset port
+# through buffers and inverters: the fill ready gates share one inverted core_rst_n net, and
+# once its inverter had joined strip 0 with the first gate, the other seven stayed in the
+# spine, 200 um from their partitions' pins and ports.
 proc reset_copy {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^u_(?:core|ring)_rst_pipe\.} [[$iterm getInst] getName]]} {
+    for {set level 0} {$level < 8} {incr level} {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^(?:core|ring)_rst_n$} [$bterm getName]]} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_(?:core|ring)_rst_pipe\.} [$inst getName]]} {
             return 1
+        }
+        if {![regexp {^(?:INV|BUF)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} {
+            return 0
         }
     }
     return 0
