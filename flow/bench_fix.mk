@@ -6,7 +6,8 @@
 # run after another test, in that test's run, also runs alone, named in RUNS, so that the older
 # RTL meets it under its own rules. This file is read before the release files, so it names
 # their sources by path and their rules by make target.
-.PHONY: bench-fix bench-fix-1.2 bench-fix-bad bench-fix-1.1-bad bench-fix-releases
+.PHONY: bench-fix bench-fix-1.2 bench-fix-bad bench-fix-1.1-bad bench-fix-releases \
+	bench-fix-before bench-fix-1.2-before
 
 BENCH_FIX := build/bench_fix
 BENCH_FIX_SOURCES := build/fix/src
@@ -89,3 +90,37 @@ bench-fix-1.1-bad: fix-sources metal-sources eco-sources
 	@$(call bench_fix_only_new,1.1,$(BENCH_FIX)/rtl_1.1)
 
 bench-fix-releases: bench-fix bench-fix-1.2 bench-fix-bad bench-fix-1.1-bad
+
+# RTL BEFORE THE RECORD AND DRAIN MENDS
+# The sources of 2.2 and 1.2 without the patches in BENCH_FIX_LEFT_OUT, by default the mends of
+# RECORD behind a hand-over and of the drain, each in a folder of its own and made anew on every
+# run. The 2.2 bench must fail exactly the tests of those mends there, alone and in the runs
+# that carry them, and pass every other.
+BENCH_FIX_MEND_FAILS := record_handover_reset short_row_order ring_reset row_order
+BENCH_FIX_LEFT_OUT = $(FIX_MEND_PATCH)
+BENCH_FIX_BEFORE_SOURCES := build/fix_before/src
+BENCH_FIX_1.2_BEFORE_SOURCES := build/fix_1.1_before/src
+
+# $(call bench_fix_only_mend,release,out folder): the run failed the tests of the mends and no other
+bench_fix_only_mend = \
+	failed="$$($(call bench_fix_failed,$(2)))"; \
+	expected="$$(echo $(BENCH_FIX_MEND_FAILS) | tr ' ' '\n' | sort | tr '\n' ' ' | sed 's/ $$//')"; \
+	if [ "$$failed" != "$$expected" ]; then \
+		echo "FAIL: on the $(1) RTL before the mends the 2.2 bench failed '$$failed', expected exactly '$$expected'"; exit 1; fi; \
+	grep -q "^$$(( $(words $(BENCH_FIX_TESTS)) - $(words $(BENCH_FIX_MEND_FAILS)) )) passed, $(words $(BENCH_FIX_MEND_FAILS)) failed$$" \
+		$(2)/summary.txt || { echo "FAIL: the $(1) RTL before the mends did not pass every other test"; exit 1; }; \
+	echo "the 2.2 bench refused the $(1) RTL before the mends in exactly their tests: $$failed"
+
+bench-fix-before: fix-sources metal-sources
+	$(call patched_sources,$(BENCH_FIX_BEFORE_SOURCES),$(filter-out $(BENCH_FIX_LEFT_OUT),$(FIX_PATCHES)))
+	@$(call bench_fix_rtl,$(BENCH_FIX_BEFORE_SOURCES)/rtl,$(BENCH_FIX)/rtl_2.2_before)
+	@if $(call bench_fix_run,2.2,1.0,$(BENCH_FIX)/rtl_2.2_before); then \
+		echo "the 2.2 bench passed the 2.2 RTL before the mends"; exit 1; fi
+	@$(call bench_fix_only_mend,2.2,$(BENCH_FIX)/rtl_2.2_before)
+
+bench-fix-1.2-before: fix-sources metal-sources
+	$(call patched_sources,$(BENCH_FIX_1.2_BEFORE_SOURCES),$(filter-out $(BENCH_FIX_LEFT_OUT),$(FIX_1.1_PATCHES)))
+	@$(call bench_fix_rtl,$(BENCH_FIX_1.2_BEFORE_SOURCES)/rtl,$(BENCH_FIX)/rtl_1.2_before)
+	@if $(call bench_fix_run,1.2,1.176,$(BENCH_FIX)/rtl_1.2_before); then \
+		echo "the 2.2 bench passed the 1.2 RTL before the mends"; exit 1; fi
+	@$(call bench_fix_only_mend,1.2,$(BENCH_FIX)/rtl_1.2_before)

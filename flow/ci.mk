@@ -10,7 +10,8 @@ SIGNOFF_JOBS := 12
 
 # The products, releases 1.2 and 2.2. The targets of the earlier grades stay, and run alone.
 ci: model-tests fix-designs-same function-2.2-cluster function-2.2-partition function-1.2-cluster \
-	function-1.2-partition bench-fix-releases flow-2.2 early-2.2-partition early-2.2-cluster
+	function-1.2-partition bench-fix-releases bench-fix-before bench-fix-1.2-before flow-2.2 \
+	early-2.2-partition early-2.2-cluster
 
 # The 1.2 sources hold the model of 1.1, and the 2.2 sources that of 2.2.
 model-tests: fix-sources fix-1.1-sources
@@ -21,7 +22,9 @@ model-tests: fix-sources fix-1.1-sources
 # The function checks run once, on the 2.2 sources: lock, design, bench and mutants at both
 # levels, and coverage over the whole RTL at the top. The 1.2 configurations keep lock and
 # design. A run that fails stays listed in the pending list. bench-fix-releases runs the 2.2
-# bench on the RTL of 2.2 and 1.2 in the simulator, and on that of 2.1 and 1.1 as its bad cases.
+# bench on the RTL of 2.2 and 1.2 in the simulator, and on that of 2.1 and 1.1 as its bad cases;
+# bench-fix-before and bench-fix-1.2-before on the 2.2 and 1.2 RTL without the record and drain
+# mends, where exactly those mends' tests must fail.
 function-2.2-cluster: fix-sources
 	signoff run signoff/opu_cluster_1ghz_fix.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/function-2.2-cluster
