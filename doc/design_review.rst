@@ -447,8 +447,10 @@ Releases 1.2 and 2.2
 The faults below were found in releases 1.1 and 2.1 by simulation at the cluster ports and by
 a reading of the partition's parameter capture. Releases 1.2 and 2.2 mend each of them, and the
 2.2 bench covers each with a test that fails on the 1.1 and 2.1 RTL (``make bench-fix-bad``,
-``make bench-fix-1.1-bad``). The mended tests run inside the named runs of 1.2 and 2.2, since
-sign-off takes at most twelve runs, and alone by their own names.
+``make bench-fix-1.1-bad``). FX-06 and FX-07 were found later, by simulation of the 1.2 and
+2.2 RTL with the first five mends, and their tests also fail on that RTL (``make
+bench-fix-before``, ``make bench-fix-1.2-before``). The mended tests run inside the named runs
+of 1.2 and 2.2, since sign-off takes at most twelve runs, and alone by their own names.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +507,29 @@ sign-off takes at most twelve runs, and alone by their own names.
        the working registers once the partition is idle.
      - ``test=commit_held`` (in ``test=seed``), in all eight partitions at once, with late
        ``LR_T`` and ``SEED`` writes; the partition's crossing check with the new reason
+   * - FX-06
+     - A record posted while the previous record's hand-over to the head is under way waits
+       in the status unit. A ring reset then drops the request but not the waiting send, so
+       ``RECORD`` shows that record after the release. The first record after a core reset
+       waits behind the cleared record's hand-over in the same way.
+     - Moderate
+     - The falling edge of the synchronized ring level clears the waiting send. A record
+       posted while that level is low still waits for the release, and a core reset still
+       sends the cleared record once.
+     - ``test=record_handover_reset`` (in ``test=ring_reset``), 24 points in each of its two
+       cases
+   * - FX-07
+     - A drain ended by a beat of another row leaves the count of beats that the aborted row
+       set owes. While the partition may open a row set, the next row set's first beats are
+       then taken at the port as owed beats, without the row compare, ahead of an earlier row
+       set of the same row whose write-back is held. The head compares them from the intake
+       buffer, so staging stays right, but the port breaks its ordering rule.
+     - Moderate
+     - During a drain the port takes only beats of the aborted row that it has seen waiting,
+       also while the partition may open a row set, and a beat of another row clears the owed
+       count, so it waits for the compare.
+     - ``test=short_row_order`` (in ``test=row_order``), in all eight partitions at once, with
+       a row set one beat short and one with a wrong beat index
 
 The review's last point, that ``make signoff`` grows to about four hours, is answered by
 running two sign-off runs side by side under ``make -j2``. In ``r07`` the grades' own checks

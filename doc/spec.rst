@@ -844,8 +844,8 @@ The interface states the rules as they now are, and lists what the older release
 both levels (Tupira-OPU integration notes, section Releases 1.2 and 2.2).
 
 The changes are one RTL patch for each grade, ``fix/rtl_1.1.patch`` on the 1.1 sources and
-``fix/rtl.patch`` on the 2.1 sources, applied in the build folder like those of the earlier
-releases. They touch ``fill_intake``, ``part_control``, ``param_regs`` and their wiring in
+``fix/rtl.patch`` on the 2.1 sources, and ``fix/rtl_record_drain.patch`` on either, applied in
+the build folder like those of the earlier releases. They touch ``fill_intake``, ``part_control``, ``param_regs`` and their wiring in
 the partition, and ``cmd_sequencer`` and ``status_unit`` in the top. The step unit is
 unchanged.
 
@@ -858,6 +858,12 @@ row waits at the port, or beat 0 of an operand that it had begun starts the row 
 Beats that continue the aborted row set are dropped without a framing error. A row set that
 the source ended short drains until the row is sent again, and beat 0 of an operand that the
 aborted row set had not begun never opens a row set.
+
+While the aborted row set drains, the port takes a beat only after it was seen waiting there,
+and only if it carries the aborted row, whether or not the partition may open a row set. A
+beat of another row ends the drain and clears the count of beats that the aborted row set
+still owes, so the port takes it only as the first beat of a row set, after the row tracker
+comparison.
 
 The partition keeps two busy levels:
 
@@ -882,7 +888,9 @@ staging values of the set commands are still cleared by ``core_rst_n``.
 
 A record is posted on the core side, and the ring reset reaches that side through a two-flop
 synchronizer. A record posted before the reset, as that side sees it, is never handed to the
-head after the release, so ``RECORD`` reads 0 until the next record. A record posted while
+head after the release, so ``RECORD`` reads 0 until the next record. This holds also for a
+record that waits behind the hand-over of an earlier one: the falling edge of the
+synchronized ring level clears the pending send. A record posted while
 the ring domain is in reset is handed over after the release, which lets the host read the
 ``ERR_BROADCAST`` record of a broadcast that the reset cut.
 
@@ -925,5 +933,15 @@ partition.
   holds its earlier value or the value of a broadcast word that reached it.
 * A ring reset just after a record is posted, after which ``RECORD`` reads 0, and a record
   posted while the ring domain is in reset, which shows after the release.
+* Two records posted back to back, or one posted just after the release of a core reset,
+  followed by a ring reset 0 to 1.5 ring cycles after the last of them is valid, at 24
+  points each. ``RECORD`` then reads 0 six ring cycles after the release, and shows the next
+  record.
+* With a count of 3 and ``wb_ready`` held low, row A whole, then row B with 255 beats (one
+  beat of the third operand missing), then row A again. The second A's first beat waits at
+  the port until the cycle after the last write-back beat of the first A, the drained beats
+  of B are each taken only after they were seen at the port, both row sets of A are written
+  back with the right data, and the step ends with ``ERR_FILL``. The case runs again with a
+  wrong beat index on one beat of B and the rest of B left out.
 * The crossing check of both levels, with the waivers of the broadcast's values and of the
   parameter capture resting on the copies and the held set described above.
