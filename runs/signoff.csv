@@ -112,19 +112,19 @@ opu_partition-1ghz,synth_cells,26160
 opu_partition-1ghz,timed_endpoints,29860
 opu_partition-1ghz,wire_length_um,217274
 opu_partition-1ghz-fix,bench_lane_row_cycles,1024
-opu_partition-1ghz-fix,cell_area_um2,5264.85
+opu_partition-1ghz-fix,cell_area_um2,5219.48
 opu_partition-1ghz-fix,core_area_um2,20019.4
 opu_partition-1ghz-fix,die_area_um2,20672.4
 opu_partition-1ghz-fix,excepted_endpoints,756
 opu_partition-1ghz-fix,exceptions,8
-opu_partition-1ghz-fix,hold_slack_ns,0.006512
+opu_partition-1ghz-fix,hold_slack_ns,0.006826
 opu_partition-1ghz-fix,max_delays_ns,1
 opu_partition-1ghz-fix,period_ns,1
-opu_partition-1ghz-fix,power_mw,16.2959
-opu_partition-1ghz-fix,setup_slack_ns,0.034561
-opu_partition-1ghz-fix,synth_cells,26581
+opu_partition-1ghz-fix,power_mw,16.2005
+opu_partition-1ghz-fix,setup_slack_ns,0.021824
+opu_partition-1ghz-fix,synth_cells,26714
 opu_partition-1ghz-fix,timed_endpoints,30488
-opu_partition-1ghz-fix,wire_length_um,223153
+opu_partition-1ghz-fix,wire_length_um,227290
 opu_partition-1ghz-metal,bench_lane_row_cycles,1024
 opu_partition-1ghz-metal,cell_area_um2,5145.91
 opu_partition-1ghz-metal,core_area_um2,20019.4
@@ -154,16 +154,16 @@ opu_partition-eco,synth_cells,25623
 opu_partition-eco,timed_endpoints,29864
 opu_partition-eco,wire_length_um,216770
 opu_partition-fix,bench_lane_row_cycles,1024
-opu_partition-fix,cell_area_um2,5046.88
+opu_partition-fix,cell_area_um2,5045.45
 opu_partition-fix,core_area_um2,20019.4
 opu_partition-fix,die_area_um2,20672.4
 opu_partition-fix,excepted_endpoints,756
 opu_partition-fix,exceptions,8
-opu_partition-fix,hold_slack_ns,0.008489
+opu_partition-fix,hold_slack_ns,0.011655
 opu_partition-fix,max_delays_ns,1.176
 opu_partition-fix,period_ns,1.176
-opu_partition-fix,power_mw,13.9331
-opu_partition-fix,setup_slack_ns,0.069811
-opu_partition-fix,synth_cells,25969
+opu_partition-fix,power_mw,13.8916
+opu_partition-fix,setup_slack_ns,0.081469
+opu_partition-fix,synth_cells,25987
 opu_partition-fix,timed_endpoints,30488
-opu_partition-fix,wire_length_um,223120
+opu_partition-fix,wire_length_um,222443

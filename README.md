@@ -12,32 +12,44 @@ partitions over a register ring.
 
 The project has two products, both laid out from synthesis by make from this repository:
 
-- **Release 2.2**, 1.0 GHz: the function of release 2.1 with five mends, built with the 2.0
+- **Release 2.2**, 1.0 GHz: the function of release 2.1 with seven mends, built with the 2.0
   stages, hooks and constraints.
 - **Release 1.2**, 850 MHz: the function of release 1.1 with the same mends, built with the
   1.0 stages and constraints.
 
-The mends (interface, specification, design review rows FX-01 to FX-05):
+The mends (interface, specification, design review rows FX-01 to FX-07):
 
 - The drain of an aborted row set keeps STATUS busy high, so a commit waits for it and an arm
   during it gives `param_error`. The drain ends at the 256th counted beat, at a beat of another
   row, or at a beat that starts the aborted row again, which waits for the next arm. Beats that
   continue the aborted row set are dropped without a framing error. The step record does not
   wait for a drain, and no beat of an aborted row set is written back.
+- During a drain the port takes only beats of the aborted row that it has seen waiting, at
+  most one every two cycles, and a beat of another row clears the count of beats that the
+  aborted row set owes, so it waits for the row compare like any first beat.
 - Each commit samples the shadow registers into a held set at once; the working registers take
   the held set once the partition is idle.
 - The broadcast's values are copies that no reset clears, so a core reset during a broadcast
   leaves every shadow register at its earlier value or a word that reached it.
-- `RECORD` reads 0 after a ring reset until the next record.
+- `RECORD` reads 0 after a ring reset until the next record, also where the last record waited
+  behind an earlier record's hand-over to the head.
 
 The RTL mends are patches on the 1.1 and 2.1 sources (`fix/rtl_1.1.patch`, `fix/rtl.patch`),
-and the bench's five new tests, written from the interface and each failing on the 1.1 and 2.1
-RTL, are in `fix/bench.patch`.
+followed in both products by `fix/rtl_record_drain.patch` (FX-06, FX-07). The bench's seven new
+tests, written from the interface, are in `fix/bench.patch`: each fails on the 1.1 and 2.1 RTL,
+and the two of FX-06 and FX-07 also fail on the 1.2 and 2.2 RTL without the last patch.
 
 ## State
 
+Both products were laid out again from synthesis in run `r12-record-drain-1.2-2.2` with the
+mends of FX-06 and FX-07 (layout inputs of commit 7ae980a). On those layouts both partitions
+passed the release bars (SIGNOFF PASS with `--release`, 29 checks each, record 16 of 16:
+setup +21.8 ps and hold +6.8 ps at 2.2, +81.5 ps and +11.7 ps at 1.2). The tops' sign-off runs
+and the own checks of `r12` were still running when this line was written; until the tables
+below are replaced, their figures are those of `r10`, on the layouts before the mends.
+
 Figures are from run `r10-release-1.2-2.2` on the development build made from the layout
-inputs of commit 5c5e68a, which later commits leave unchanged, unless another run is named.
+inputs of commit 5c5e68a, unless another run is named.
 Run `r11-release-bars-1.2-2.2` built both products again from a clean checkout: its four
 final DEF and GDS files are byte for byte those of the development build. The closure of both
 tops is in run record `f01-layout-1.2-2.2`.
@@ -120,7 +132,9 @@ cluster holds 282,955 instances, taps and spare cells included (`make fix-own-ch
   early fill port registers; the routed top gets the hold ECO of 2.0 and a removal ECO on the
   reset synchronizers' clears in shift.
 - 2.2 top only: a write-back slice whose clock gate gets a branch of its own is delayed to the
-  bus slices' mean, as its valid and taken flops are.
+  bus slices' mean, as its valid and taken flops are; a net that a reset port drives through
+  buffers and inverters ties no cell to the spine, so the fill ready gates stand in their
+  strips.
 
 ## Earlier releases
 
