@@ -330,3 +330,14 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (sampled windows)
      - unchanged from r10
+   * - ``r12-record-drain-1.2-2.2``
+     - both
+     - FX-06 and FX-07 mended; both products laid out again from synthesis; partitions SIGNOFF
+       PASS with --release, 1.2 top SIGNOFF PASS with --record, 2.2 top's run unfinished at
+       landing (21 checks passed); 1.2 top skew 100.1 ps at SS, over its limit
+     - +21.8 / +5.2 (2.2 partition / top), +81.5 / +82.5 (1.2)
+     - 0
+     - +6.8 / +8.5 (2.2), +11.7 / +5.9 (1.2)
+     - 0
+     - 0 (1.2; 2.2 top not finished)
+     - 2.2 partition 26,714 cells, 1.2 top 18,078 cells

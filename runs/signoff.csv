@@ -70,19 +70,19 @@ opu_cluster-eco,synth_cells,17655
 opu_cluster-eco,timed_endpoints,31685
 opu_cluster-eco,wire_length_um,192738
 opu_cluster-fix,bench_lane_row_cycles,1024
-opu_cluster-fix,cell_area_um2,3827.73
+opu_cluster-fix,cell_area_um2,3781.59
 opu_cluster-fix,core_area_um2,195300
 opu_cluster-fix,die_area_um2,195537
 opu_cluster-fix,excepted_endpoints,634
 opu_cluster-fix,exceptions,18
-opu_cluster-fix,hold_slack_ns,0.006377
+opu_cluster-fix,hold_slack_ns,0.005893
 opu_cluster-fix,max_delays_ns,1.176
 opu_cluster-fix,period_ns,1.176
-opu_cluster-fix,power_mw,115.506
-opu_cluster-fix,setup_slack_ns,0.06004
-opu_cluster-fix,synth_cells,18280
-opu_cluster-fix,timed_endpoints,32581
-opu_cluster-fix,wire_length_um,201643
+opu_cluster-fix,power_mw,115.196
+opu_cluster-fix,setup_slack_ns,0.082484
+opu_cluster-fix,synth_cells,18078
+opu_cluster-fix,timed_endpoints,32585
+opu_cluster-fix,wire_length_um,201822
 opu_partition,bench_lane_row_cycles,1024
 opu_partition,cell_area_um2,4966.36
 opu_partition,core_area_um2,20019.4
