@@ -148,9 +148,10 @@ picture-spares-2.2: fix
 # its tree put the strip and spine taps on their target and the fill port taps on theirs, 50 ps
 # ahead, where the 1.0 tree had happened to leave them 70 ps apart: the fill inputs came to 0 ps
 # of hold at FF, and the hold ECO found no room for the 1,600 delay cells that its target asked
-# for. The strip and spine taps therefore stand 25 ps after the partitions' mean, and the routed
+# for. The strip and spine taps therefore stand 23 ps after the partitions' mean, and the routed
 # top then gets the hold ECO and the removal ECO of 2.2. At 850 MHz its paths keep about 60 ps
-# of setup at SS with the lag.
+# of setup at SS with the lag. A lag of 25 ps put the top's register skew at SS 0.1 ps over the
+# limit of 100 ps (own clock tree check, run r12); 23 ps reads 97.7 ps on a development build.
 FIX_1.1_PARTITION := build/opu_partition_fix
 FIX_1.1_CLUSTER := build/opu_cluster_fix
 
@@ -158,7 +159,7 @@ FIX_1.1_PARTITION_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(FIX_1.1_SOURCES)
 	PARTITION_BUILD=$(FIX_1.1_PARTITION)
 
 FIX_1.1_CLUSTER_MAKE = $(MAKE) --no-print-directory RTL_DIR=$(FIX_1.1_SOURCES)/rtl \
-	CLUSTER_BUILD=$(FIX_1.1_CLUSTER) CLUSTER_PARTITION_BUILD=$(FIX_1.1_PARTITION) CLUSTER_TAP_LAG=25 \
+	CLUSTER_BUILD=$(FIX_1.1_CLUSTER) CLUSTER_PARTITION_BUILD=$(FIX_1.1_PARTITION) CLUSTER_TAP_LAG=23 \
 	CLUSTER_DETAIL_ROUTE_HOOKS="flow/cluster/eco_scan_ff.tcl flow/cluster/eco_scan_ss.tcl flow/cluster/eco_hold.tcl \
 		flow/cluster/eco_scan_removal.tcl flow/cluster/eco_removal.tcl"
 
