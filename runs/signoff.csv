@@ -28,19 +28,19 @@ opu_cluster-1ghz,synth_cells,17585
 opu_cluster-1ghz,timed_endpoints,31685
 opu_cluster-1ghz,wire_length_um,218403
 opu_cluster-1ghz-fix,bench_lane_row_cycles,1024
-opu_cluster-1ghz-fix,cell_area_um2,3953.02
+opu_cluster-1ghz-fix,cell_area_um2,4050.82
 opu_cluster-1ghz-fix,core_area_um2,195300
 opu_cluster-1ghz-fix,die_area_um2,195537
 opu_cluster-1ghz-fix,excepted_endpoints,634
 opu_cluster-1ghz-fix,exceptions,18
-opu_cluster-1ghz-fix,hold_slack_ns,0.006984
+opu_cluster-1ghz-fix,hold_slack_ns,0.008537
 opu_cluster-1ghz-fix,max_delays_ns,1
 opu_cluster-1ghz-fix,period_ns,1
-opu_cluster-1ghz-fix,power_mw,135.398
-opu_cluster-1ghz-fix,setup_slack_ns,0.018856
-opu_cluster-1ghz-fix,synth_cells,18133
-opu_cluster-1ghz-fix,timed_endpoints,32581
-opu_cluster-1ghz-fix,wire_length_um,198284
+opu_cluster-1ghz-fix,power_mw,134.581
+opu_cluster-1ghz-fix,setup_slack_ns,0.005239
+opu_cluster-1ghz-fix,synth_cells,18141
+opu_cluster-1ghz-fix,timed_endpoints,32585
+opu_cluster-1ghz-fix,wire_length_um,202388
 opu_cluster-1ghz-metal,bench_lane_row_cycles,1024
 opu_cluster-1ghz-metal,cell_area_um2,4152.79
 opu_cluster-1ghz-metal,core_area_um2,195300
@@ -70,19 +70,19 @@ opu_cluster-eco,synth_cells,17655
 opu_cluster-eco,timed_endpoints,31685
 opu_cluster-eco,wire_length_um,192738
 opu_cluster-fix,bench_lane_row_cycles,1024
-opu_cluster-fix,cell_area_um2,3781.59
+opu_cluster-fix,cell_area_um2,3766.86
 opu_cluster-fix,core_area_um2,195300
 opu_cluster-fix,die_area_um2,195537
 opu_cluster-fix,excepted_endpoints,634
 opu_cluster-fix,exceptions,18
-opu_cluster-fix,hold_slack_ns,0.005893
+opu_cluster-fix,hold_slack_ns,0.003985
 opu_cluster-fix,max_delays_ns,1.176
 opu_cluster-fix,period_ns,1.176
-opu_cluster-fix,power_mw,115.196
-opu_cluster-fix,setup_slack_ns,0.082484
+opu_cluster-fix,power_mw,115.191
+opu_cluster-fix,setup_slack_ns,0.086613
 opu_cluster-fix,synth_cells,18078
 opu_cluster-fix,timed_endpoints,32585
-opu_cluster-fix,wire_length_um,201822
+opu_cluster-fix,wire_length_um,201784
 opu_partition,bench_lane_row_cycles,1024
 opu_partition,cell_area_um2,4966.36
 opu_partition,core_area_um2,20019.4
