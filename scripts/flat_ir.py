@@ -453,6 +453,9 @@ def main():
                         help="the partition's run folder under --signoff")
     parser.add_argument("--top-run", default="opu_cluster", help="the top's run folder under --signoff")
     parser.add_argument("--out", default="build/levels/flat_ir", help="folder of the figures and maps")
+    parser.add_argument("--estimate", action="store_true",
+                        help="where the runs' power tables are missing, use the planned power (a floorplan's"
+                             " check before sign-off); without it their absence fails the check")
     parser.add_argument("--sram-floor-mw", type=float, default=None,
                         help="SRAM power at one access per core cycle, in mW (2.0 if not given; 2.35 at 1.0 GHz)")
     parser.add_argument("--router", default=os.environ.get("ROUTER", "openroad -threads 4 -no_splash -exit"),
@@ -468,6 +471,15 @@ def main():
             print(f"FAIL flat IR: {path} is missing")
             return 1
 
+    # POWER SOURCE
+    RUNS.update(opu_partition=args.partition_run, opu_cluster=args.top_run)
+    missing = [path for path in (f"{args.signoff}/{RUNS[level]}/power/instances.tsv" for level in RUNS)
+               if not os.path.isfile(path)]
+    if missing and not args.estimate:
+        print(f"FAIL flat IR: no sign-off power table at {', '.join(missing)}; run sign-off first,"
+              f" or give --estimate for the planned power")
+        return 1
+
     # FLAT DATABASE
     sizes = read_sizes(LEFS)
     partition = read_partition(args.partition)
@@ -476,7 +488,6 @@ def main():
     print(f"flat DEF {flat_def}: top {args.top} with {len(copies)} copies of {args.partition}, {len(masters)} instances")
 
     # POWER
-    RUNS.update(opu_partition=args.partition_run, opu_cluster=args.top_run)
     power, source, estimated = assign_power(cells, top_cells, masters, sizes, copies, args.signoff)
     srams = sram_floor(power, cells, masters, args.signoff, estimated)
     total = sum(power.values())

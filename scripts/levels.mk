@@ -94,7 +94,18 @@ flat-ir:
 	ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps $(LEVELS_BUMPS) $(LEVELS_IR_RUNS) \
 		--out $(LEVELS_BUILD)/flat_ir
 
+# The first bad case takes the planned power, which is more than any sign-off run's, so that it
+# fails on the bumps alone; the second gives no sign-off power at all, which must fail before
+# any analysis.
 flat-ir-bad:
-	@if ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps tests/cases/flat_ir_two_bumps.txt \
-		--out $(LEVELS_BUILD)/flat_ir_bad; then \
+	@mkdir -p $(LEVELS_BUILD)
+	@if ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps tests/cases/flat_ir_two_bumps.txt --estimate \
+		--out $(LEVELS_BUILD)/flat_ir_bad > $(LEVELS_BUILD)/flat_ir_bad.log 2>&1; then \
 		echo "the flat IR check passed a cluster fed by two bumps"; exit 1; fi
+	@grep '^FAIL flat IR: VDD' $(LEVELS_BUILD)/flat_ir_bad.log
+	@rm -rf $(LEVELS_BUILD)/flat_ir_no_power && mkdir -p $(LEVELS_BUILD)/flat_ir_no_power/signoff
+	@if ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps $(LEVELS_BUMPS) $(LEVELS_IR_RUNS) \
+		--signoff $(LEVELS_BUILD)/flat_ir_no_power/signoff --out $(LEVELS_BUILD)/flat_ir_no_power \
+		> $(LEVELS_BUILD)/flat_ir_no_power.log 2>&1; then \
+		echo "the flat IR check passed without the sign-off runs' power"; exit 1; fi
+	@grep '^FAIL flat IR: no sign-off power table' $(LEVELS_BUILD)/flat_ir_no_power.log
