@@ -34,8 +34,10 @@ bench_fix_rtl = rm -rf $(2) && mkdir -p $(2) && \
 	  echo $(abspath $(BENCH_FIX_SOURCES))/sim/icg_cell.v; } > $(2)/design.f
 
 # $(call bench_fix_run,release,core period in ns,out folder): every run of the 2.2 bench, whose
-# status is that of the run script
-bench_fix_run = BUILD_DIR=$(abspath $(3)) BENCH_DESIGN=$(abspath $(3))/design.f BENCH_SIM="$(SIM)" \
+# status is that of the run script. The test list reads the 2.1 bench, so every target that runs
+# the bench makes the 2.1 sources first, and a missing 2.1 bench fails the run.
+bench_fix_run = { [ -f $(BENCH_FIX_OLD_TB) ] || { echo "FAIL: $(BENCH_FIX_OLD_TB) is missing, so the bench's test list is unknown"; exit 1; }; } && \
+	BUILD_DIR=$(abspath $(3)) BENCH_DESIGN=$(abspath $(3))/design.f BENCH_SIM="$(SIM)" \
 	RUNS="$(strip $(BENCH_FIX_TESTS))" BENCH_ARGS="+release=$(1)" BENCH_PERIOD=$(2) $(BENCH_FIX_RUNS) \
 	> $(3)/summary.txt 2>&1; \
 	status=$$?; cat $(3)/summary.txt; [ $$status -eq 0 ]
@@ -64,13 +66,13 @@ bench_fix_only_new = \
 
 # RTL OF THE MENDED RELEASES
 # 1.2 runs at its own core period, 1.176 ns.
-bench-fix: fix-sources
+bench-fix: fix-sources metal-sources
 	@$(call bench_fix_rtl,$(BENCH_FIX_SOURCES)/rtl,$(BENCH_FIX)/rtl_2.2)
 	@$(call bench_fix_run,2.2,1.0,$(BENCH_FIX)/rtl_2.2)
 	@$(call bench_fix_all,$(BENCH_FIX)/rtl_2.2)
 	@$(call bench_fix_rows,$(BENCH_FIX)/rtl_2.2)
 
-bench-fix-1.2: fix-sources fix-1.1-sources
+bench-fix-1.2: fix-sources fix-1.1-sources metal-sources
 	@$(call bench_fix_rtl,build/fix_1.1/src/rtl,$(BENCH_FIX)/rtl_1.2)
 	@$(call bench_fix_run,1.2,1.176,$(BENCH_FIX)/rtl_1.2)
 	@$(call bench_fix_all,$(BENCH_FIX)/rtl_1.2)
