@@ -341,3 +341,14 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (1.2; 2.2 top not finished)
      - 2.2 partition 26,714 cells, 1.2 top 18,078 cells
+   * - ``r13-tops-1.2-2.2``
+     - top
+     - 1.2 top laid out again from its clock tree with the taps 23 ps late (skew 97.7 ps at
+       SS); both tops SIGNOFF PASS with --release (30 checks), partitions from r12; flat IR of
+       both grades from the tops' sign-off power
+     - +5.2 (2.2 top), +86.6 (1.2 top)
+     - 0
+     - +8.5 (2.2 top), +4.0 (1.2 top)
+     - 0
+     - 0 (sampled windows)
+     - 1.2 top 24,697 placed cells, 2.2 top 29,000

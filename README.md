@@ -41,25 +41,26 @@ and the two of FX-06 and FX-07 also fail on the 1.2 and 2.2 RTL without the last
 
 ## State
 
-Figures are from run `r12-record-drain-1.2-2.2` on the development build made from the layout
-inputs of commit 7ae980a, which later commits leave unchanged, unless another run is named.
-Both products were laid out there from synthesis with the mends of FX-06 and FX-07.
+Figures are from runs `r12-record-drain-1.2-2.2` and `r13-tops-1.2-2.2` on the development
+build made from the layout inputs of commit e1a902f, which later commits leave unchanged. The
+partitions and the 2.2 top are the layouts of `r12` (layout inputs of 7ae980a, which e1a902f
+leaves unchanged for them); the 1.2 top was laid out again in `r13` from its clock tree on,
+with its strip and spine taps 23 ps after the partitions' mean in place of 25. From `r12`:
+the partitions' sign-off and the own checks of 2.2 but flat IR. From `r13`: the tops'
+sign-off, the own checks of 1.2, and flat IR of both grades.
 
 - Sign-off, partitions: SIGNOFF PASS with `--release` at `opu_partition-1ghz-fix` and
-  `opu_partition-fix` (29 checks each, record 16 of 16).
-- Sign-off, 1.2 top: SIGNOFF PASS with `--record` at `opu_cluster-fix` (29 checks; figures written to
-  `runs/signoff.csv`). Its release bars were not run.
-- Sign-off, 2.2 top: the `--record` run at `opu_cluster-1ghz-fix` had passed 21 checks and failed none when
-  the session landed (lock, size, structure, design, equivalence, crossings, LVS, placement, RTL, parasitics, electrical, slack, corners, grid, power, clocks, exceptions, constraints, SDC, bench and coverage); gate-level simulation, mutants, DRC,
-  routing, macros, IR, levels, goals and record had not finished, so the 2.2 top is not signed
-  off on the `r12` layout.
-- Own checks: every check of `make fix-own-checks` and `make fix-1.1-own-checks` ran on the
-  `r12` layouts, each with its bad cases refused, except flat IR (run for 1.2 only, since that of 2.2 reads the 2.2 top's sign-off power). All
-  passed but one. The 1.2 top's `core_clk` skew at SS is 100.1 ps, over the 100 ps limit
-  (clock tree check).
+  `opu_partition-fix` (29 checks each, record 16 of 16), in `r12`.
+- Sign-off, tops: SIGNOFF PASS with `--release` at `opu_cluster-1ghz-fix` and `opu_cluster-fix`
+  (30 checks each, record 16 of 16), after runs with `--record` of the checks that give the
+  recorded figures (`r13`).
+- Own checks: every check of `make fix-1.1-own-checks` ran on the `r13` 1.2 layout, and every
+  check of `make fix-own-checks` on the 2.2 layouts in `r12` with its flat IR in `r13`. All
+  passed, each with its bad cases refused.
 - Bench: `make bench-fix-releases`, `bench-fix-before` and `bench-fix-1.2-before` pass (19 of
   19 tests on the mended RTL; the two new tests fail on the RTL without their patch).
-- CI (`.ci/run`) passed on a clean clone of 7798a0a in 68 min.
+- CI (`.ci/run`) passed on a clean clone of 7102a98 in 77 min (`r13`); 9aaec97 then made the
+  bench's runs on the mended RTL read the 2.1 bench first, which CI had not (see `r13`).
 
 ### Targets of release 2.2 (1.0 GHz)
 
@@ -68,22 +69,22 @@ Both products were laid out there from synthesis with the mends of FX-06 and FX-
 | `core_clk` period | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals |
 | Setup at SS, partition, both modes | >= 0 | +21.8 ps | +27.5 ps | `opu_partition-1ghz-fix` |
 | Hold, partition, every corner | >= 0 (aim +10) | +6.8 ps at FF | +8.4 ps | `opu_partition-1ghz-fix` |
-| Setup at SS, top (partitions by their views) | >= 0 | +5.2 ps | +12.3 ps | `opu_cluster-1ghz-fix`, slack check of the unfinished run |
-| Hold, top, every corner | >= 0 (aim +5.8) | +8.5 ps at FF | +5.3 ps | `opu_cluster-1ghz-fix`, slack check of the unfinished run |
-| Top port registers from the mean | <= 50 ps (5% of the period) | not measured in `r12` | 42.1 ps | sign-off clocks |
+| Setup at SS, top (partitions by their views) | >= 0 | +5.2 ps | +12.3 ps | `opu_cluster-1ghz-fix` |
+| Hold, top, every corner | >= 0 (aim +5.8) | +8.5 ps at FF | +5.3 ps | `opu_cluster-1ghz-fix` |
+| Top port registers from the mean | <= 50 ps (5% of the period) | 30.5 ps at SS | 42.1 ps | sign-off clocks |
 | Flat timing, both levels, both modes, SS and FF | >= 0, every endpoint timed | setup +6.5 ps (func SS), hold +7.1 ps (shift FF), 0 unconstrained | +4.7 ps, +2.8 ps | `make fix-own-checks` |
 | Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 419.9 / 330.4 / 286.0 ps, `ring_clk` 275.1 / 211.7 / 180.5 ps | 428.9 ps at SS | `make fix-own-checks` |
 | Clock skew, all 61,126 `core_clk` sinks, SS / TT / FF | <= 100 ps | 70.1 / 45.6 / 39.0 ps | 82.8 / 78.1 / 79.5 ps | `make fix-own-checks` |
 | SLVT share, partition / top / cluster | <= 32% | 5.1 / 2.3 / 4.8% | 9.7 / 4.4 / 9.1% | `make fix-own-checks` |
 | Partition utilization | 49 to 57% | 54.5% | 54.1% | `make fix-own-checks` |
 | Plain channels | <= 12 um | 10.1 um | 10.1 um | `make fix-own-checks` |
-| Static IR, flat, 1.25 x peak | <= 3% per rail | not run in `r12` | VDD 1.28%, VSS 1.45% | `make fix-own-checks` |
+| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.24%, VSS 1.39%; SRAMs 29.1% of the power | VDD 1.28%, VSS 1.45% | the flat IR of `make fix-own-checks`, run alone in `r13` |
 | Lane latency, SRAM read to last beat | <= 36 cycles | 31 | 31 | `make fix-own-checks` |
 | Four-state reset | no X after release, idle levels held | 0 faults in 1,001,140 checks, bad cases refused | the same | `make fix-own-checks` |
 | Scan shift, every chain of both levels | no error | 8 of 8 partition chains (7,194 flops), 72 of 72 cluster chains (63,443 flops) | 72 of 72, 61,970 flops | `make fix-own-checks` |
 | Hand-off SDCs | each alone within 0.1 ps of the project's | 12 of 12, 0.000 ps | the same | `make fix-own-checks` |
-| Router violations, DRC | 0 | partition 0 and 0 (sampled windows); top not finished in `r12` | 0 and 0 | sign-off routing, drc |
-| Peak power, cluster, at TT | | not finished in `r12` (16.20 mW a partition) | 134.5 mW | sign-off power |
+| Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows: 396 of 1,980 at the top) | 0 and 0 | sign-off routing, drc |
+| Peak power, cluster, at TT | | 134.6 mW (16.20 mW a partition) | 134.5 mW | sign-off power |
 
 ### Targets of release 1.2 (850 MHz)
 
@@ -92,34 +93,34 @@ Both products were laid out there from synthesis with the mends of FX-06 and FX-
 | `core_clk` period | <= 1.176 ns | 1.176 ns | 1.176 ns | sign-off goals |
 | Setup at SS, partition, both modes | >= 0 | +81.5 ps | +84.9 ps | `opu_partition-fix` |
 | Hold, partition, every corner | >= 0 (aim +10) | +11.7 ps at FF | +10.3 ps | `opu_partition-fix` |
-| Setup at SS, top (partitions by their views) | >= 0 | +82.5 ps | +67.5 ps | `opu_cluster-fix` |
-| Hold, top, every corner | >= 0 (aim +10) | +5.9 ps at FF | +5.8 ps | `opu_cluster-fix` |
-| Top port registers from the mean | <= 58.8 ps (5% of the period) | 54.7 ps at SS | 41.3 ps | sign-off clocks |
-| Flat timing, both levels, both modes, SS and FF | >= 0, every endpoint timed | setup +79.6 ps (func SS), hold +7.9 ps (func FF), 0 unconstrained | +42.2 ps, +8.6 ps | `make fix-1.1-own-checks` |
-| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 454.2 / 359.3 / 307.8 ps, `ring_clk` 267.3 / 212.5 / 183.7 ps | 414.4 ps at SS | `make fix-1.1-own-checks` |
-| Clock skew, all 60,925 `core_clk` sinks, SS / TT / FF | <= 100 ps | **100.1** / 76.0 / 65.3 ps (missed at SS) | 75.5 / 57.4 / 51.4 ps | `make fix-1.1-own-checks` |
-| SLVT share, partition / top / cluster | <= 32% | 3.1 / 2.5 / 3.1% | 3.0 / 2.3 / 3.0% | `make fix-1.1-own-checks` |
+| Setup at SS, top (partitions by their views) | >= 0 | +86.6 ps | +67.5 ps | `opu_cluster-fix` |
+| Hold, top, every corner | >= 0 (aim +10) | +4.0 ps at FF (aim not met) | +5.8 ps | `opu_cluster-fix` |
+| Top port registers from the mean | <= 58.8 ps (5% of the period) | 53.1 ps at SS | 41.3 ps | sign-off clocks |
+| Flat timing, both levels, both modes, SS and FF | >= 0, every endpoint timed | setup +79.6 ps (func SS), hold +7.0 ps (func FF), 0 unconstrained | +42.2 ps, +8.6 ps | `make fix-1.1-own-checks` |
+| Clock insertion, cluster port to any flop, SS / TT / FF | <= 600 ps | `core_clk` 452.6 / 357.9 / 306.2 ps, `ring_clk` 266.0 / 210.9 / 182.1 ps | 414.4 ps at SS | `make fix-1.1-own-checks` |
+| Clock skew, all 60,925 `core_clk` sinks, SS / TT / FF | <= 100 ps | 97.7 / 73.8 / 63.0 ps (100.1 ps at SS in `r12`) | 75.5 / 57.4 / 51.4 ps | `make fix-1.1-own-checks` |
+| SLVT share, partition / top / cluster | <= 32% | 3.1 / 3.1 / 3.1% | 3.0 / 2.3 / 3.0% | `make fix-1.1-own-checks` |
 | Partition utilization | 49 to 57% | 53.6% | 53.2% | `make fix-1.1-own-checks` |
 | Plain channels | <= 12 um | 10.1 um | 10.1 um | `make fix-1.1-own-checks` |
-| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.20%; SRAMs 30.6% of the power | VDD 1.60%, VSS 1.30% | `make fix-1.1-own-checks` |
+| Static IR, flat, 1.25 x peak | <= 3% per rail | VDD 1.60%, VSS 1.20%; SRAMs 30.6% of the power | VDD 1.60%, VSS 1.30% | the flat IR of `make fix-1.1-own-checks`, run alone in `r13` |
 | Lane latency, SRAM read to last beat | <= 36 cycles | 31 | 31 | `make fix-1.1-own-checks` |
 | Four-state reset | no X after release, idle levels held | 0 faults in 1,001,140 checks, bad cases refused | 0 faults | `make fix-1.1-own-checks` |
 | Scan shift, every chain of both levels | no error | 8 of 8 partition chains (7,194 flops), 72 of 72 cluster chains (63,443 flops) | 72 of 72, 61,970 flops | `make fix-1.1-own-checks` |
 | Hand-off SDCs | each alone within 0.1 ps of the project's | 12 of 12, 0.000 ps | the same | `make fix-1.1-own-checks` |
-| Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows) | 0 and 0 | sign-off routing, drc |
+| Router violations, DRC | 0 | 0 and 0 at both levels (sampled windows: 396 of 1,980 at the top) | 0 and 0 | sign-off routing, drc |
 | Peak power, cluster, at TT | | 115.2 mW (13.89 mW a partition) | 115.8 mW | sign-off power |
 
 Size. The requirements estimate about 223,000 instances for the cluster. Synthesis gives
 26,714 cells a partition of 2.2, and the placed 2.2 cluster holds 281,424 instances, taps and
 spare cells included (`make fix-own-checks`). For 1.2: 25,987 a partition and 18,078 in the
-top, 263,171 placed instances.
+top, 262,969 placed instances (`r13`).
 
 ## Layout of the products
 
 - Partitions: the 1.0 (1.2) and 2.0 (2.2) stages unchanged, with the outlines, SRAM places,
   pins, grids and spare cells of those releases.
 - Tops, both grades: a net from the reset pipeline no longer ties a cell to the spine's region;
-  the strip and spine taps of `core_clk` stand later than the partitions' mean (25 ps at 1.2,
+  the strip and spine taps of `core_clk` stand later than the partitions' mean (23 ps at 1.2,
   15 ps at 2.2, `CLUSTER_TAP_LAG`), so that the port budgets' reference moves away from the
   early fill port registers; the routed top gets the hold ECO of 2.0 and a removal ECO on the
   reset synchronizers' clears in shift.
@@ -161,32 +162,26 @@ Closed:
   crossing checks of all four levels.
 - Both products laid out anew from synthesis on the mended RTL (`r12`), the 2.2 top after a
   floorplan hook no longer left the fill ready gates in the spine.
-- Both partitions signed off with the release bars on those layouts, and the 1.2 top with
-  `--record` (SIGNOFF PASS, 29 checks), in `r12`.
-- Every own check of both releases on the `r12` layouts but the flat IR of 2.2, each bad case
-  refused, all passing but the 1.2 skew below.
-- CI (`.ci/run`) passed on a clean clone of 7798a0a with only the system paths and an empty
-  HOME in 68 min, beside the sign-off runs of `r12`.
+- All four levels signed off with the release bars on these layouts: the partitions in
+  `r12`, the tops in `r13` (SIGNOFF PASS, 30 checks each).
+- The 1.2 top's `core_clk` skew at SS: 97.7 ps with its taps 23 ps after the partitions' mean
+  (`r13`), where it was 100.1 ps with 25 ps in `r12`.
+- Every own check of both releases on these layouts, each bad case refused, all passing;
+  flat IR of both grades from the tops' sign-off power (`r13`). Flat IR now fails without
+  that power, where it had taken the planned power and passed (found in `r13`).
+- CI (`.ci/run`) passed on a clean clone of 7102a98 with only the system paths and an empty
+  HOME in 77 min, beside the tops' release runs of `r13`.
 
 Open:
-- The 2.2 top's sign-off on the `r12` layout: its `--record` run had passed 21 checks and
-  failed none when the session landed, and did not finish. Its port budgets, power, router
-  violations and DRC on that layout are not measured.
-- The 1.2 top's `core_clk` skew is 100.1 ps at SS, over the 100 ps limit, on the `r12` layout
-  (99.6 ps in `r10`): its strip and spine taps stand 25 ps late for the fill inputs' hold, the
-  write-back slices are the latest sinks and the fill slices the earliest. A development build
-  with the taps 23 ps late read 97.7 ps and the flow's hold at FF +7.1 ps; it needs a new
-  sign-off of the 1.2 top before it can be committed.
-- Flat IR of 2.2 did not run on the `r12` layout; it reads the 2.2 top's sign-off power.
-- The release bars of both tops, and one uninterrupted `make signoff` from a clean checkout,
-  were not run on the `r12` layouts.
+- One uninterrupted `make signoff` from a clean checkout was not run on these layouts: the
+  sign-off runs of `r12` and `r13` were started by hand, in the order that it gives.
 - Mutants: at both partitions (`r12`) two survive, in `bf16_mul` (the high exponent's
   underflow compare) and `rsqrt_seed` (the half value's flush at exponent 1). Each turns a
   flushed zero into a subnormal of the same sign, and its only consumer (`fp32_add`,
   `bf16_mul_round`) reads a subnormal operand as zero of its sign, so by reading neither can
-  reach an output; no proof was run. At the tops in `r11` one survived, the write-back
-  packer's slot clock gate enable (`u_part6`), argued unobservable from the credit loop
-  without a proof.
+  reach an output; no proof was run. At both tops (`r11`, and again in `r13`) one survives,
+  number 90, the write-back packer's slot clock gate enable (`u_part6`), argued unobservable
+  from the credit loop without a proof.
 - Bench weaknesses: commit_held and the edge-value step with c1 = -1 rely on the head
   placing its broadcast words in the ring gaps that the bench leaves, and fail, not pass, if
   that timing moves; short_abort's branch for a `param_error` after the cut is never taken on
@@ -194,8 +189,9 @@ Open:
   with clock phases not set; short_row_order times only the first beat of the second row set
   and does not test a kept beat (run record `r12`).
 - Margins: 2.2 top setup +5.2 ps at SS (`cmd_data` into the command register) and flat setup
-  +6.5 ps; partition hold +6.8 ps (2.2) under the aim of +10 ps; top hold +5.9 ps (1.2; aim
-  +10, not reached) and +8.5 ps (2.2; aim +5.8, met).
+  +6.5 ps; partition hold +6.8 ps (2.2) under the aim of +10 ps; top hold +4.0 ps (1.2; aim
+  +10, not reached, at the fill inputs, 1.9 ps less than with the 25 ps lag) and +8.5 ps
+  (2.2; aim +5.8, met).
 - No register tells 1.2 from 1.1 or 2.2 from 2.1: the head's revision field is unchanged.
 - The earlier grades' targets stay in the tree; since 81b9343 their shared top stages
   changed, so they build their released layouts only at their tags.
@@ -221,9 +217,10 @@ and equivalence tools described in [tools/README.rst](tools/README.rst).
 | `make bench-fix-before`, `make bench-fix-1.2-before` | The 2.2 bench on the 2.2 and 1.2 RTL without `fix/rtl_record_drain.patch`, where exactly the tests of FX-06 and FX-07 and the runs that carry them must fail |
 | `make release-pictures-fix` | The committed pictures of the routed tops in `runs/images` |
 
-A sign-off run of a top takes about an hour at `-j 4` to `-j 7`; the routing check of a top
-needs about 9 GB for each parallel job, and in `r10` one ran out of memory beside the other
-top's run and the own checks.
+A whole sign-off run of a top took 2 h 19 min at `-j 7` beside the other top's in `r13`, and a
+partition's about 2 h at `-j 5` in `r12`, most of it in single-process Verilator compiles of
+the bench and netlists; the routing check of a top needs about 9 GB for each parallel job, and
+in `r10` one ran out of memory beside the other top's run and the own checks.
 
 ## Layout of the repository
 
