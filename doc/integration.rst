@@ -405,7 +405,7 @@ committed parameter set (Tupira-OPU interface, section Releases 1.1, 2.0 and 2.1
 record format, record precedence, ``CONFIG`` fields, latencies and accept cycles are those
 of 1.1 and 2.1, and so are the clocks and time-outs. The changes lie in the partition and
 in the top, and each product is laid out anew at both levels from synthesis, with the stages
-and constraints of its grade. At the top, the strip and spine taps of ``core_clk`` stand 25 ps
+and constraints of its grade. At the top, the strip and spine taps of ``core_clk`` stand 23 ps
 (1.2) and 15 ps (2.2) after the partitions' mean arrival, so the mean that the port budgets
 count from lies later in the tree than in 1.1 and 2.1. The hand-off's SDCs name each corner's
 reference register, and the channel interface logic should be balanced to it as before.
