@@ -145,7 +145,10 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of 7102a98 with an empty HOME and the system paths only, in
-77 min 28 s, beside the tops' release runs.
+77 min 28 s, beside the tops' release runs, and again on a clean clone of 913835d, which carries
+the bench's fix above, in 73 min 4 s: ``19 passed, 0 failed`` on the 2.2 and 1.2 RTL, ``12
+passed, 7 failed`` on the 2.1 and 1.1 RTL, and ``15 passed, 4 failed`` on the RTL before the
+record and drain mends.
 
 Tool row tried again
 --------------------

@@ -59,8 +59,10 @@ sign-off, the own checks of 1.2, and flat IR of both grades.
   passed, each with its bad cases refused.
 - Bench: `make bench-fix-releases`, `bench-fix-before` and `bench-fix-1.2-before` pass (19 of
   19 tests on the mended RTL; the two new tests fail on the RTL without their patch).
-- CI (`.ci/run`) passed on a clean clone of 7102a98 in 77 min (`r13`); 9aaec97 then made the
-  bench's runs on the mended RTL read the 2.1 bench first, which CI had not (see `r13`).
+- CI (`.ci/run`) passed on a clean clone of 913835d in 73 min, with 19 of 19 tests on the
+  mended RTL (`r13`).
+- Tags: `v1.2` and `v2.2` mark the commit that adds this line; later commits change no
+  layout input, RTL or bench.
 
 ### Targets of release 2.2 (1.0 GHz)
 
@@ -169,8 +171,8 @@ Closed:
 - Every own check of both releases on these layouts, each bad case refused, all passing;
   flat IR of both grades from the tops' sign-off power (`r13`). Flat IR now fails without
   that power, where it had taken the planned power and passed (found in `r13`).
-- CI (`.ci/run`) passed on a clean clone of 7102a98 with only the system paths and an empty
-  HOME in 77 min, beside the tops' release runs of `r13`.
+- CI (`.ci/run`) passed on clean clones of 7102a98 (77 min, beside the tops' release runs) and
+  of 913835d (73 min), with only the system paths and an empty HOME (`r13`).
 
 Open:
 - One uninterrupted `make signoff` from a clean checkout was not run on these layouts: the
