@@ -320,9 +320,9 @@ as finished for ``step_done``, and the partition's sticky ``fill_error`` is set.
 another row with beat index 0 is kept: it opens the next row set once its row has passed
 the row tracker comparison. Any other beat that caused an abort is dropped.
 
-A beat that the port takes in the cycle after a beat that causes a framing error is
-taken before the partition has seen the error. It is handled like a kept beat: if it
-opens a row set, its row is compared from the intake buffer.
+The port can take up to two beats after a beat that causes a framing error before the
+partition has seen the error. Each is handled like a kept beat: if it opens a row set, its
+row is compared from the intake buffer.
 
 The aborted row stays marked until the next row set opens, also across a ``step_arm``.
 While it is marked, the beats of that row are handled as follows:

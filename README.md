@@ -189,7 +189,11 @@ Open:
   that timing moves; short_abort's branch for a `param_error` after the cut is never taken on
   the 1.2 and 2.2 RTL; record_handover_reset shows its hazard only through the stale record,
   with clock phases not set; short_row_order times only the first beat of the second row set
-  and does not test a kept beat (run record `r12`).
+  and does not test a kept beat (run record `r12`); the bench's row-order check on first
+  beats (`fill_accepted`) skips the port compare only for a beat taken in the cycle after an
+  aborting beat, while the interface lets the port take up to two beats before the partition
+  has seen the error, so a first beat of another row taken legally in the second cycle would
+  be reported as a miss (no case of the bench makes one).
 - Margins: 2.2 top setup +5.2 ps at SS (`cmd_data` into the command register) and flat setup
   +6.5 ps; partition hold +6.8 ps (2.2) under the aim of +10 ps; top hold +4.0 ps (1.2; aim
   +10, not reached, at the fill inputs, 1.9 ps less than with the 25 ps lag) and +8.5 ps
