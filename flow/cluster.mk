@@ -223,7 +223,8 @@ $(CLUSTER_BUILD)/clock_tree/%/figures.txt: $(CLUSTER_BUILD)/%.odb scripts/clock_
 $(CLUSTER_BUILD)/clock_tree/final/figures.txt: $(CLUSTER_VIEWS)/$(CLUSTER).spef scripts/clock_tree.sh \
 		scripts/clock_tree.tcl
 	ROUTER="$(PNR)" scripts/clock_tree.sh --top $(CLUSTER_FINAL)/$(CLUSTER).def \
-		--top-spef $(CLUSTER_VIEWS)/$(CLUSTER).spef --out $(@D) || { rm -f $@; exit 1; }
+		--top-spef $(CLUSTER_VIEWS)/$(CLUSTER).spef --partition $(CLUSTER_PARTITION_BUILD)/views/opu_partition.v \
+		--partition-spef $(CLUSTER_PARTITION_BUILD)/views/opu_partition.spef --out $(@D) || { rm -f $@; exit 1; }
 
 clock-tree-cluster: $(wildcard $(CLUSTER_TREE_STAGES:%=$(CLUSTER_BUILD)/%.odb))
 	@for stage in $(CLUSTER_TREE_STAGES) final; do \

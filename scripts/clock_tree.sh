@@ -6,8 +6,8 @@ top=build/opu_cluster/final/opu_cluster.def
 partition=build/opu_partition/views/opu_partition.v
 top_spef=build/opu_cluster/views/opu_cluster.spef
 partition_spef=build/opu_partition/views/opu_partition.spef
-partition_lef=build/opu_partition/views/opu_partition.lef
-partition_lib=build/opu_partition/views/opu_partition_SS.lib
+partition_lef=""
+partition_lib=""
 sdc=constraints/opu_cluster.sdc
 clocks="core_clk ring_clk"
 corners="SS TT FF"
@@ -21,6 +21,8 @@ while [ $# -gt 0 ]; do
     --partition) partition=$2; shift ;;
     --top-spef) top_spef=$2; shift ;;
     --partition-spef) partition_spef=$2; shift ;;
+    --partition-lef) partition_lef=$2; shift ;;
+    --partition-lib) partition_lib=$2; shift ;;
     --sdc) sdc=$2; shift ;;
     --clocks) clocks=$2; shift ;;
     --corners) corners=$2; shift ;;
@@ -35,6 +37,10 @@ clock pin, one timing session per corner.
   --partition DEF_OR_V    partition netlist or DEF ($partition)
   --top-spef SPEF         top parasitics; where the file is missing they come from the DEF
   --partition-spef SPEF   partition parasitics, read at every copy ($partition_spef)
+  --partition-lef LEF     partition abstract, read with a top DEF (views/opu_partition.lef in
+                          the partition build that holds --partition, such as final/ or views/)
+  --partition-lib LIB     partition timing view at SS, read with that LEF (views/opu_partition_SS.lib
+                          in the same partition build)
   --sdc SDC               cluster constraints ($sdc)
   --clocks "NAMES"        clocks to measure ($clocks)
   --corners "NAMES"       Liberty corners ($corners)
@@ -49,6 +55,10 @@ EOF
   esac
   shift
 done
+# The partition's views are those of the partition given, never those of another build.
+views=$(dirname "$(dirname "$partition")")/views
+partition_lef=${partition_lef:-$views/opu_partition.lef}
+partition_lib=${partition_lib:-$views/opu_partition_SS.lib}
 router=${ROUTER:-openroad -threads 4 -no_splash -exit}
 timer=${TIMER:-sta -no_splash -exit}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -56,7 +66,9 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/figures.txt "$out"/groups.txt
 
 # INPUTS
-for input in "$top" "$partition" "$sdc"; do
+top_views=()
+[[ $top == *.def ]] && top_views=("$partition_lef" "$partition_lib")
+for input in "$top" "$partition" "${top_views[@]}" "$sdc"; do
   if [ ! -f "$input" ]; then
     echo "FAIL clock tree: $input is missing"
     exit 1

@@ -6,8 +6,8 @@ top=build/opu_cluster/final/opu_cluster.def
 partition=build/opu_partition/views/opu_partition.v
 top_spef=build/opu_cluster/views/opu_cluster.spef
 partition_spef=build/opu_partition/views/opu_partition.spef
-partition_lef=build/opu_partition/views/opu_partition.lef
-partition_lib=build/opu_partition/views/opu_partition_SS.lib
+partition_lef=""
+partition_lib=""
 func_sdc=constraints/opu_cluster.sdc
 shift_sdc=constraints/opu_cluster_shift.sdc
 propagated=1
@@ -20,6 +20,8 @@ while [ $# -gt 0 ]; do
     --partition) partition=$2; shift ;;
     --top-spef) top_spef=$2; shift ;;
     --partition-spef) partition_spef=$2; shift ;;
+    --partition-lef) partition_lef=$2; shift ;;
+    --partition-lib) partition_lib=$2; shift ;;
     --func-sdc) func_sdc=$2; shift ;;
     --shift-sdc) shift_sdc=$2; shift ;;
     --ideal) propagated=0 ;;
@@ -35,6 +37,10 @@ at SS and FF.
   --partition DEF_OR_V    partition netlist or DEF ($partition)
   --top-spef SPEF         top parasitics ($top_spef)
   --partition-spef SPEF   partition parasitics, read at every copy ($partition_spef)
+  --partition-lef LEF     partition abstract, read with a top DEF (views/opu_partition.lef in
+                          the partition build that holds --partition, such as final/ or views/)
+  --partition-lib LIB     partition timing view at SS, read with that LEF (views/opu_partition_SS.lib
+                          in the same partition build)
   --func-sdc SDC          func constraints ($func_sdc)
   --shift-sdc SDC         shift constraints ($shift_sdc)
   --ideal                 ideal clocks, for a layout without its clock tree
@@ -53,11 +59,17 @@ EOF
   esac
   shift
 done
+# The partition's views are those of the partition given, never those of another build.
+views=$(dirname "$(dirname "$partition")")/views
+partition_lef=${partition_lef:-$views/opu_partition.lef}
+partition_lib=${partition_lib:-$views/opu_partition_SS.lib}
 router=${ROUTER:-openroad -threads 4 -no_splash -exit}
 timer=${TIMER:-sta -no_splash -exit}
 mkdir -p "$out"
 rm -f "$out"/*_export.log
-for input in "$top" "$partition" "${func_sdc//CORNER/SS}" "${func_sdc//CORNER/FF}" \
+top_views=()
+[[ $top == *.def ]] && top_views=("$partition_lef" "$partition_lib")
+for input in "$top" "$partition" "${top_views[@]}" "${func_sdc//CORNER/SS}" "${func_sdc//CORNER/FF}" \
     "${shift_sdc//CORNER/SS}" "${shift_sdc//CORNER/FF}" ${report:+"$report"}; do
   if [ ! -f "$input" ]; then
     echo "FAIL flat timing: $input is missing"

@@ -11,6 +11,10 @@ LEVELS_TOP ?= build/opu_cluster/final/opu_cluster.def
 LEVELS_PARTITION ?= build/opu_partition/final/opu_partition.def
 LEVELS_TOP_NETLIST ?= $(LEVELS_TOP)
 LEVELS_PARTITION_NETLIST ?= build/opu_partition/views/opu_partition.v
+# The partition's abstract and SS timing view, with which the top's DEF is read: those of the
+# same partition build as its netlist.
+LEVELS_PARTITION_LEF ?= $(LEVELS_PARTITION_NETLIST:.v=.lef)
+LEVELS_PARTITION_LIB ?= $(LEVELS_PARTITION_NETLIST:.v=_SS.lib)
 LEVELS_TOP_SPEF ?= build/opu_cluster/views/opu_cluster.spef
 LEVELS_PARTITION_SPEF ?= build/opu_partition/views/opu_partition.spef
 LEVELS_BUMPS ?= build/opu_cluster/bumps.txt
@@ -29,9 +33,13 @@ LEVELS_FLAT_SHIFT_SDC ?= $(LEVELS_SHIFT_SDC)
 # levels into one netlist, timed some paths through partition pins 10 ps apart from it, so it
 # only turns the DEFs into netlists and parasitics here.
 LEVELS_RUN = ROUTER="$(PNR)"
+# A bad case's output goes to its log; it prints one line that reads "refused as required"
+# (scripts/bad_case.sh --help).
+BAD_CASE := scripts/bad_case.sh
 LEVELS_INPUTS = --top $(LEVELS_TOP) --partition $(LEVELS_PARTITION)
 LEVELS_NETLISTS = --top $(LEVELS_TOP_NETLIST) --partition $(LEVELS_PARTITION_NETLIST) \
-	--top-spef $(LEVELS_TOP_SPEF) --partition-spef $(LEVELS_PARTITION_SPEF)
+	--top-spef $(LEVELS_TOP_SPEF) --partition-spef $(LEVELS_PARTITION_SPEF) \
+	--partition-lef $(LEVELS_PARTITION_LEF) --partition-lib $(LEVELS_PARTITION_LIB)
 
 levels: flat-timing clock-tree targets flat-ir
 
@@ -42,17 +50,19 @@ flat-timing:
 	$(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
 		--func-sdc $(LEVELS_FLAT_FUNC_SDC) --shift-sdc $(LEVELS_FLAT_SHIFT_SDC) --out $(LEVELS_BUILD)/flat_timing
 
+# The first bad case adds 600 ps of setup uncertainty in func; the second reads the clock gates'
+# arcs as shipped, which leave the registers behind them unclocked in shift.
 flat-timing-bad:
-	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
+	@$(LEVELS_RUN) $(BAD_CASE) "flat timing, 600 ps of uncertainty" $(LEVELS_BUILD)/flat_timing_bad.log \
+		'^FAIL flat timing: worst setup -[0-9.]+ ps \(func SS\)' \
+		scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) \
 		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc $(LEVELS_FLAT_SHIFT_SDC) \
-		--out $(LEVELS_BUILD)/flat_timing_bad; then \
-		echo "the flat timing check passed 600 ps of uncertainty"; exit 1; fi
-	@mkdir -p $(LEVELS_BUILD)
-	@if $(LEVELS_RUN) scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) --stock-icg \
+		--out $(LEVELS_BUILD)/flat_timing_bad
+	@$(LEVELS_RUN) $(BAD_CASE) "flat timing, stock clock gates" $(LEVELS_BUILD)/flat_timing_stock_icg.log \
+		'^FAIL flat timing: .*unconstrained endpoints in shift' \
+		scripts/flat_timing.sh $(LEVELS_NETLISTS) $(if $(LEVELS_IDEAL),--ideal) --stock-icg \
 		--func-sdc $(LEVELS_FLAT_FUNC_SDC) --shift-sdc $(LEVELS_FLAT_SHIFT_SDC) \
-		--out $(LEVELS_BUILD)/flat_timing_stock_icg > $(LEVELS_BUILD)/flat_timing_stock_icg.log 2>&1; then \
-		echo "the flat timing check passed with the registers behind clock gates unclocked in shift"; exit 1; fi
-	@grep 'unconstrained endpoints in shift' $(LEVELS_BUILD)/flat_timing_stock_icg.log
+		--out $(LEVELS_BUILD)/flat_timing_stock_icg
 
 # PORT GROUPS
 # Flat slack and port arrival of each port group in func, beside the timing views' table.
@@ -69,25 +79,30 @@ clock-tree:
 	$(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --sdc $(LEVELS_FUNC_SDC) --out $(LEVELS_BUILD)/clock_tree
 
 clock-tree-bad:
-	@if $(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) --sdc tests/cases/clock_tree_late_port.sdc \
-		--out $(LEVELS_BUILD)/clock_tree_bad; then \
-		echo "the clock tree check passed a clock 700 ps late at the port"; exit 1; fi
+	@$(LEVELS_RUN) $(BAD_CASE) "clock tree, core_clk 700 ps late at the port" $(LEVELS_BUILD)/clock_tree_bad.log \
+		'^core_clk +SS +[0-9]+ +[0-9.]+ +[0-9.]+ +[0-9.-]+ +FAIL$$' \
+		scripts/clock_tree.sh $(LEVELS_NETLISTS) --sdc tests/cases/clock_tree_late_port.sdc \
+		--out $(LEVELS_BUILD)/clock_tree_bad
 	@rm -rf $(TREE_NO_FF) && mkdir -p $(TREE_NO_FF)/platforms/asap7/lib/NLDM
 	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/*; do \
 		case $$lib in *_FF_*) ;; *) ln -s $$lib $(TREE_NO_FF)/platforms/asap7/lib/NLDM/ ;; esac; done
-	@if FLOW_HOME=$(abspath $(TREE_NO_FF)) $(LEVELS_RUN) scripts/clock_tree.sh $(LEVELS_NETLISTS) \
-		--out $(TREE_NO_FF)/out > $(TREE_NO_FF)/check.log; then \
-		echo "the clock tree check passed without FF Liberty"; exit 1; fi
-	@grep 'Liberty at FF' $(TREE_NO_FF)/check.log
+	@FLOW_HOME=$(abspath $(TREE_NO_FF)) $(LEVELS_RUN) $(BAD_CASE) "clock tree, no FF Liberty" $(TREE_NO_FF)/check.log \
+		'^FAIL clock tree: no .* Liberty at FF' scripts/clock_tree.sh $(LEVELS_NETLISTS) --out $(TREE_NO_FF)/out
 
 # TARGETS
 targets:
-	scripts/targets.py $(LEVELS_INPUTS) --out $(LEVELS_BUILD)/targets
+	scripts/targets.py $(LEVELS_INPUTS) --partition-lef $(LEVELS_PARTITION_LEF) --out $(LEVELS_BUILD)/targets
+
+# One top with a wide channel, an SLVT top and a signal on M8, each of which the check must refuse.
+TARGETS_BAD_CASES := channels:wide_channel slvt_top:slvt_top layers_top:signal_on_M8
 
 targets-bad:
-	@if scripts/targets.py --partition $(LEVELS_PARTITION) --top tests/cases/targets_bad_top.def \
-		--out $(LEVELS_BUILD)/targets_bad; then \
-		echo "the targets check passed a wide channel, an SLVT top and a signal on M8"; exit 1; fi
+	@for case in $(TARGETS_BAD_CASES); do \
+		rule=$${case%%:*}; name=$${case#*:}; \
+		$(BAD_CASE) "targets, $$name" $(LEVELS_BUILD)/targets_bad_$$name.log "^FAIL $$rule: " \
+			scripts/targets.py --partition $(LEVELS_PARTITION) --partition-lef $(LEVELS_PARTITION_LEF) \
+			--top tests/cases/targets_bad_top.def --out $(LEVELS_BUILD)/targets_bad || exit 1; \
+	done
 
 # FLAT IR
 flat-ir:
@@ -98,14 +113,11 @@ flat-ir:
 # fails on the bumps alone; the second gives no sign-off power at all, which must fail before
 # any analysis.
 flat-ir-bad:
-	@mkdir -p $(LEVELS_BUILD)
-	@if ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps tests/cases/flat_ir_two_bumps.txt --estimate \
-		--out $(LEVELS_BUILD)/flat_ir_bad > $(LEVELS_BUILD)/flat_ir_bad.log 2>&1; then \
-		echo "the flat IR check passed a cluster fed by two bumps"; exit 1; fi
-	@grep '^FAIL flat IR: VDD' $(LEVELS_BUILD)/flat_ir_bad.log
+	@ROUTER="$(PNR)" $(BAD_CASE) "flat IR, two bumps" $(LEVELS_BUILD)/flat_ir_bad.log '^FAIL flat IR: VDD' \
+		scripts/flat_ir.py $(LEVELS_INPUTS) --bumps tests/cases/flat_ir_two_bumps.txt --estimate \
+		--out $(LEVELS_BUILD)/flat_ir_bad
 	@rm -rf $(LEVELS_BUILD)/flat_ir_no_power && mkdir -p $(LEVELS_BUILD)/flat_ir_no_power/signoff
-	@if ROUTER="$(PNR)" scripts/flat_ir.py $(LEVELS_INPUTS) --bumps $(LEVELS_BUMPS) $(LEVELS_IR_RUNS) \
-		--signoff $(LEVELS_BUILD)/flat_ir_no_power/signoff --out $(LEVELS_BUILD)/flat_ir_no_power \
-		> $(LEVELS_BUILD)/flat_ir_no_power.log 2>&1; then \
-		echo "the flat IR check passed without the sign-off runs' power"; exit 1; fi
-	@grep '^FAIL flat IR: no sign-off power table' $(LEVELS_BUILD)/flat_ir_no_power.log
+	@ROUTER="$(PNR)" $(BAD_CASE) "flat IR, no sign-off power" $(LEVELS_BUILD)/flat_ir_no_power.log \
+		'^FAIL flat IR: no sign-off power table' \
+		scripts/flat_ir.py $(LEVELS_INPUTS) --bumps $(LEVELS_BUMPS) $(LEVELS_IR_RUNS) \
+		--signoff $(LEVELS_BUILD)/flat_ir_no_power/signoff --out $(LEVELS_BUILD)/flat_ir_no_power

@@ -9,7 +9,6 @@ LEFS = [
     f"{PLATFORM}/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{PLATFORM}/asap7sc7p5t_28_SL_1x_220121a.lef",
     f"{PLATFORM}/fakeram_256x64.lef",
-    "build/opu_partition/views/opu_partition.lef",
 ]
 PARTITION = "opu_partition"
 PARTITIONS = 8
@@ -165,7 +164,10 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and layer targets of both levels, read from their DEFs.")
     parser.add_argument("--partition", default="build/opu_partition/final/opu_partition.def", help="partition DEF (%(default)s)")
     parser.add_argument("--top", default="build/opu_cluster/final/opu_cluster.def", help="top DEF (%(default)s)")
-    parser.add_argument("--lef", action="append", help="LEF with the masters' sizes, repeatable (default: the kit's and the partition's)")
+    parser.add_argument("--lef", action="append", help="LEF with the masters' sizes, repeatable (default: the kit's and"
+                        " --partition-lef)")
+    parser.add_argument("--partition-lef", help="the partition's abstract (default: views/opu_partition.lef in the"
+                        " partition build that holds --partition)")
     parser.add_argument("--out", default="build/levels/targets", help="folder of figures.txt (%(default)s)")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -178,11 +180,15 @@ def main():
         lines.append(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
         print(lines[-1])
 
-    for path in (args.partition, args.top):
+    # The partition's size comes from the partition given, never from another build's views.
+    partition_lef = args.partition_lef or os.path.join(
+        os.path.dirname(os.path.dirname(args.partition)), "views", "opu_partition.lef")
+    lefs = args.lef or LEFS + [partition_lef]
+    for path in [args.partition, args.top] + lefs:
         if not os.path.isfile(path):
             print(f"FAIL targets: {path} is missing")
             return 1
-    sizes, site = read_sizes(args.lef or LEFS)
+    sizes, site = read_sizes(lefs)
     partition = read_def(args.partition, sizes, site)
     top = read_def(args.top, sizes, site)
     print(f"partition {args.partition}, top {args.top}")
