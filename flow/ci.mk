@@ -9,7 +9,7 @@ CI_OUT := build/ci
 SIGNOFF_JOBS := 12
 
 # The products, releases 1.2 and 2.2. The targets of the earlier grades stay, and run alone.
-ci: model-tests fix-designs-same function-2.2-cluster function-2.2-partition function-1.2-cluster \
+ci: model-tests bad-case-self fix-designs-same function-2.2-cluster function-2.2-partition function-1.2-cluster \
 	function-1.2-partition bench-fix-releases bench-fix-before bench-fix-1.2-before flow-2.2 \
 	early-2.2-partition early-2.2-cluster
 

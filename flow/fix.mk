@@ -213,10 +213,10 @@ FIX_SPARES_BAD := $(FIX_CHECKS)/spares_bad
 fix-spares-bad: fix
 	@mkdir -p $(FIX_SPARES_BAD)
 	sed '0,/^ *- spare_/{/^ *- spare_/d}' $(FIX_PARTITION)/final/opu_partition.def > $(FIX_SPARES_BAD)/opu_partition.def
-	@if python3 scripts/spare_list.py --def $(FIX_SPARES_BAD)/opu_partition.def --expect $(FIX_PARTITION_SPARES) \
-		--out $(FIX_SPARES_BAD)/spare_cells.csv > $(FIX_SPARES_BAD)/spare_list.log 2>&1; then \
-		echo "the spare count passed a partition with a spare cell taken out"; exit 1; fi
-	@grep 'FAIL spare list' $(FIX_SPARES_BAD)/spare_list.log
+	@scripts/bad_case.sh "spare count, one spare cell taken out" $(FIX_SPARES_BAD)/spare_list.log \
+		'^FAIL spare list: [0-9]+ spare cells in .*, $(FIX_PARTITION_SPARES) expected' \
+		python3 scripts/spare_list.py --def $(FIX_SPARES_BAD)/opu_partition.def --expect $(FIX_PARTITION_SPARES) \
+		--out $(FIX_SPARES_BAD)/spare_cells.csv
 	@rm -f $(FIX_SPARES_BAD)/opu_partition.def
 
 handoff-2.2: fix

@@ -98,18 +98,15 @@ HANDOFF_SDC_DAMAGE = python3 tests/cases/handoff_sdc_damage.py --handoff $(HANDO
 
 handoff-sdc-bad:
 	@if ! grep -q "^$(HANDOFF_SDC_DAMAGED)\.sdc .* PASS$$" $(HANDOFF_SDC_BUILD)/check.txt; then \
-		echo "$(HANDOFF_SDC_DAMAGED).sdc did not pass the check in $(HANDOFF_SDC_BUILD)/check.txt, so its copies prove nothing"; \
+		echo "FAIL hand-off SDC bad cases: $(HANDOFF_SDC_DAMAGED).sdc did not pass the check in $(HANDOFF_SDC_BUILD)/check.txt, so its copies prove nothing"; \
 		exit 1; fi
 	$(HANDOFF_SDC_DAMAGE) --out $(HANDOFF_SDC_BUILD)/bad_helper --source-helper
 	$(HANDOFF_SDC_DAMAGE) --out $(HANDOFF_SDC_BUILD)/bad_register --register-from $(HANDOFF_SDC_DONORS)
 	@for case in "helper:refused source /opt/signoff/sdc.tcl" "register:ps in the project"; do \
-		name=$${case%%:*}; reason=$${case#*:}; log=$(HANDOFF_SDC_BUILD)/bad_$$name.txt; \
-		if $(HANDOFF_SDC) check --handoff $(HANDOFF_SDC_BUILD)/bad_$$name --scratch $(HANDOFF_SDC_BUILD) \
-			--only $(HANDOFF_SDC_DAMAGED) --label bad_$$name > $$log 2>&1; then \
-			cat $$log; echo "the hand-off SDC check passed the $$name copy"; exit 1; fi; \
-		if ! grep -q "$$reason" $$log; then \
-			cat $$log; echo "the hand-off SDC check refused the $$name copy, but not for '$$reason'"; exit 1; fi; \
-		echo "$(HANDOFF_SDC_BUILD)/bad_$$name refused:"; grep -m3 "$$reason" $$log; tail -1 $$log; \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		scripts/bad_case.sh "hand-off SDC, $$name copy" $(HANDOFF_SDC_BUILD)/bad_$$name.txt "$$reason" \
+			$(HANDOFF_SDC) check --handoff $(HANDOFF_SDC_BUILD)/bad_$$name --scratch $(HANDOFF_SDC_BUILD) \
+			--only $(HANDOFF_SDC_DAMAGED) --label bad_$$name || exit 1; \
 	done
 
 # LEF PINS
@@ -134,12 +131,10 @@ lef-pins-bad:
 	@for case in swapped:order moved:edge; do \
 		name=$${case%%:*}; rule=$${case##*:}; \
 		if ! grep -q "^$$rule: PASS" $(HANDOFF_CHECKS)/built.log; then \
-			echo "the built LEF does not pass the $$rule rule, so the $$name copy proves nothing"; exit 1; fi; \
-		if $(LEF_PINS) --lef $(HANDOFF_CHECKS)/$$name.lef > $(HANDOFF_CHECKS)/$$name.log 2>&1; then \
-			echo "the pin check passed the $$name copy"; exit 1; fi; \
-		if ! grep -q "^$$rule: FAIL" $(HANDOFF_CHECKS)/$$name.log; then \
-			cat $(HANDOFF_CHECKS)/$$name.log; echo "the pin check refused the $$name copy, but not on $$rule"; exit 1; fi; \
-		echo "$(HANDOFF_CHECKS)/$$name.lef refused:"; grep -A2 "^$$rule: FAIL" $(HANDOFF_CHECKS)/$$name.log; \
+			echo "FAIL LEF pins bad cases: the built LEF does not pass the $$rule rule, so the $$name copy proves nothing"; exit 1; fi; \
+		scripts/bad_case.sh "LEF pins, $$name copy" $(HANDOFF_CHECKS)/$$name.log "^$$rule: FAIL" \
+			$(LEF_PINS) --lef $(HANDOFF_CHECKS)/$$name.lef || exit 1; \
+		grep -A2 "^$$rule: FAIL" $(HANDOFF_CHECKS)/$$name.log | tail -n +2; \
 	done
 
 # VIEW TIMING
