@@ -134,7 +134,7 @@ lef-pins-bad:
 			echo "FAIL LEF pins bad cases: the built LEF does not pass the $$rule rule, so the $$name copy proves nothing"; exit 1; fi; \
 		scripts/bad_case.sh "LEF pins, $$name copy" $(HANDOFF_CHECKS)/$$name.log "^$$rule: FAIL" \
 			$(LEF_PINS) --lef $(HANDOFF_CHECKS)/$$name.lef || exit 1; \
-		grep -A2 "^$$rule: FAIL" $(HANDOFF_CHECKS)/$$name.log | tail -n +2; \
+		grep -A2 "^$$rule: FAIL" $(HANDOFF_CHECKS)/$$name.log | grep "^  "; \
 	done
 
 # VIEW TIMING

@@ -36,5 +36,5 @@ if ! line=$(grep -E -m1 -- "$reason" "$log"); then
   echo "FAIL bad case $name: the check stopped with $status, but not for /$reason/, see $log"
   exit 1
 fi
-line=$(printf '%s\n' "$line" | sed -E 's/^FAIL:? +//; s/ +FAIL$//; s/: FAIL$/: refused/; s/\bFAIL\b/fails/g; s/ +/ /g')
+line=$(printf '%s\n' "$line" | sed -E 's/^[[:space:]]+//; s/^FAIL:? +//; s/ +FAIL$/, fails/; s/\bFAIL\b/fails/g; s/ +/ /g')
 echo "bad case $name: refused as required: $line ($log)"
