@@ -16,6 +16,7 @@ BAD_CASE_SELF := $(CHECKS_BUILD)/bad_case_self
 
 .PHONY: bad-case-self
 bad-case-self:
+	@mkdir -p $(BAD_CASE_SELF)
 	@$(BAD_CASE) "runner, refusal" $(BAD_CASE_SELF)/refusal.log '^FAIL probe: limit 30$$' \
 		sh -c 'echo "FAIL probe: limit 30"; exit 1' > $(BAD_CASE_SELF).out
 	@grep -q '^bad case runner, refusal: refused as required: probe: limit 30 ' $(BAD_CASE_SELF).out \
