@@ -352,3 +352,14 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (sampled windows)
      - 1.2 top 24,697 placed cells, 2.2 top 29,000
+   * - ``r14-clean-signoff-1.2-2.2``
+     - both
+     - layouts rebuilt on a new machine, byte for byte the same in a clean clone; make signoff
+       on the clone: all four levels SIGNOFF PASS, 1.2 own checks passed, stopped in the 2.2 own
+       checks; own checks read their own partition's views, bad cases print one line each
+     - +5.2 (2.2 top), +86.6 (1.2 top)
+     - 0
+     - +8.5 (2.2 top), +4.0 (1.2 top)
+     - 0
+     - 0 (sampled windows)
+     - unchanged from r12 and r13

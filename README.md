@@ -47,20 +47,28 @@ partitions and the 2.2 top are the layouts of `r12` (layout inputs of 7ae980a, w
 leaves unchanged for them); the 1.2 top was laid out again in `r13` from its clock tree on,
 with its strip and spine taps 23 ps after the partitions' mean in place of 25. From `r12`:
 the partitions' sign-off and the own checks of 2.2 but flat IR. From `r13`: the tops'
-sign-off, the own checks of 1.2, and flat IR of both grades.
+sign-off, the own checks of 1.2, and flat IR of both grades. Run `r14-clean-signoff-1.2-2.2`
+built the four layouts again on a new machine, in the development tree and in a clean clone of
+c749f5b, byte for byte the same in both, and gave the same figures for every sign-off and own
+check.
 
 - Sign-off, partitions: SIGNOFF PASS with `--release` at `opu_partition-1ghz-fix` and
   `opu_partition-fix` (29 checks each, record 16 of 16), in `r12`.
 - Sign-off, tops: SIGNOFF PASS with `--release` at `opu_cluster-1ghz-fix` and `opu_cluster-fix`
   (30 checks each, record 16 of 16), after runs with `--record` of the checks that give the
-  recorded figures (`r13`).
+  recorded figures (`r13`). In `r14`, `make signoff` on a clean clone of c749f5b gave SIGNOFF
+  PASS at all four levels again (no flags), with the same figures.
 - Own checks: every check of `make fix-1.1-own-checks` ran on the `r13` 1.2 layout, and every
   check of `make fix-own-checks` on the 2.2 layouts in `r12` with its flat IR in `r13`. All
-  passed, each with its bad cases refused.
+  passed, each with its bad cases refused. In `r12` and `r13` flat timing, the clock tree and
+  targets read the top's DEF with the 1.0 partition's abstract and SS view; from 0e117c6 each
+  grade reads its own, and in `r14` every own check of both grades passed again with the same
+  figures. Each bad case now prints one line, `bad case NAME: refused as required`, and holds
+  only where the check refuses it for its own reason (`scripts/bad_case.sh`).
 - Bench: `make bench-fix-releases`, `bench-fix-before` and `bench-fix-1.2-before` pass (19 of
   19 tests on the mended RTL; the two new tests fail on the RTL without their patch).
-- CI (`.ci/run`) passed on a clean clone of 913835d in 73 min, with 19 of 19 tests on the
-  mended RTL (`r13`).
+- CI (`.ci/run`) passed on a clean clone of 315f2b5 in 89 min, beside the clean sign-off,
+  with 19 of 19 tests on the mended RTL (`r14`).
 - Tags: `v1.2` and `v2.2` mark the commit that adds this line; later commits change no
   layout input, RTL or bench.
 
@@ -175,8 +183,10 @@ Closed:
   of 913835d (73 min), with only the system paths and an empty HOME (`r13`).
 
 Open:
-- One uninterrupted `make signoff` from a clean checkout was not run on these layouts: the
-  sign-off runs of `r12` and `r13` were started by hand, in the order that it gives.
+- One uninterrupted `make signoff` from a clean checkout has not run to its end. In `r14`
+  (clean clone of c749f5b, `make -j2 signoff SIGNOFF_JOBS=7`) it built the layouts, passed all
+  four sign-off runs and `fix-1.1-own-checks`, and was stopped by the session's end inside
+  `fix-own-checks`, after its lane, reset and scan checks had passed. Allow about 6 h.
 - Mutants: at both partitions (`r12`) two survive, in `bf16_mul` (the high exponent's
   underflow compare) and `rsqrt_seed` (the half value's flush at exponent 1). Each turns a
   flushed zero into a subnormal of the same sign, and its only consumer (`fp32_add`,
