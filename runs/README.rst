@@ -355,8 +355,9 @@ figures extracted ones. Each run has a record in this folder.
    * - ``r14-clean-signoff-1.2-2.2``
      - both
      - layouts rebuilt on a new machine, byte for byte the same in a clean clone; make signoff
-       on the clone: all four levels SIGNOFF PASS, 1.2 own checks passed, stopped in the 2.2 own
-       checks; own checks read their own partition's views, bad cases print one line each
+       on the clone: all four levels SIGNOFF PASS and every own check of both grades passed,
+       exit status 0 in 6 h 06 min; own checks read their own partition's views, bad cases
+       print one line each
      - +5.2 (2.2 top), +86.6 (1.2 top)
      - 0
      - +8.5 (2.2 top), +4.0 (1.2 top)

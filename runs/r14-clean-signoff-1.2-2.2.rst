@@ -119,10 +119,13 @@ UTC): ``opu_cluster-1ghz-fix`` SIGNOFF PASS, 30 checks, setup +5.2 ps, hold +8.5
 figures are those of ``r12`` and ``r13``. No check failed in any of the four runs.
 
 ``make fix-1.1-own-checks`` then passed in the clone, every bad case refused (flat timing +79.6
-ps setup, +7.0 ps hold; skew 97.7 ps at SS; targets 7 of 7; flat IR VDD 1.60%, VSS 1.20%).
-At the landing, about 10:55 UTC, ``make fix-own-checks`` was still running; its lane latency,
-reset and scan checks had passed with their bad cases refused. The session's end stops it, so
-this ``make signoff`` did not finish. Excerpt: ``runs/excerpts/r14-clean-signoff.txt``.
+ps setup, +7.0 ps hold; skew 97.7 ps at SS; targets 7 of 7; flat IR VDD 1.60%, VSS 1.20%), and
+so did ``make fix-own-checks`` (flat timing +6.5 ps setup, +7.1 ps hold; skew 70.1 ps at SS;
+targets 7 of 7; flat IR VDD 1.24%, VSS 1.39%; spare count 297 with the copy of 296 refused).
+The run went on after 08a6d83 had landed (10:56 UTC), and ended at 11:31:59 UTC with exit
+status 0: ``make signoff`` from a clean checkout ran to its end, uninterrupted, in 6 h 06 min,
+from 05:25:31 UTC. Excerpt, from the run's start to its
+end: ``runs/excerpts/r14-clean-signoff.txt``.
 
 Own checks
 ----------
@@ -154,9 +157,9 @@ and ``15 passed, 4 failed`` on the RTL before the record and drain mends.
 Not run or open
 ---------------
 
-* ``make signoff`` from a clean checkout has still not run to its end: in this run it passed
-  the layouts, all four sign-off runs and the 1.2 own checks, and was stopped in the 2.2 own
-  checks by the session's end. Allow about 6 h at ``-j2 SIGNOFF_JOBS=7``.
+* This ``make signoff`` ran on c749f5b. The later commits 3309ba0 (the refusal line's wording)
+  and 315f2b5 (``make bad-case-self`` makes its folder) change own checks' output and CI, and
+  run ``r15-clean-signoff-08a6d83`` runs ``make signoff`` again on their commit.
 * The margins, mutants and bench weaknesses listed in the README are unchanged.
 * The 2.1 partition's ``tool:`` rows were not tried again in this run, which changed only the
   own checks.

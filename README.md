@@ -50,14 +50,15 @@ the partitions' sign-off and the own checks of 2.2 but flat IR. From `r13`: the 
 sign-off, the own checks of 1.2, and flat IR of both grades. Run `r14-clean-signoff-1.2-2.2`
 built the four layouts again on a new machine, in the development tree and in a clean clone of
 c749f5b, byte for byte the same in both, and gave the same figures for every sign-off and own
-check.
+check; its `make signoff` of that clone ran to its end with exit status 0, in 6 h 06 min.
 
 - Sign-off, partitions: SIGNOFF PASS with `--release` at `opu_partition-1ghz-fix` and
   `opu_partition-fix` (29 checks each, record 16 of 16), in `r12`.
 - Sign-off, tops: SIGNOFF PASS with `--release` at `opu_cluster-1ghz-fix` and `opu_cluster-fix`
   (30 checks each, record 16 of 16), after runs with `--record` of the checks that give the
   recorded figures (`r13`). In `r14`, `make signoff` on a clean clone of c749f5b gave SIGNOFF
-  PASS at all four levels again (no flags), with the same figures.
+  PASS at all four levels again (no flags), with the same figures, and then passed every own
+  check of both grades.
 - Own checks: every check of `make fix-1.1-own-checks` ran on the `r13` 1.2 layout, and every
   check of `make fix-own-checks` on the 2.2 layouts in `r12` with its flat IR in `r13`. All
   passed, each with its bad cases refused. In `r12` and `r13` flat timing, the clock tree and
@@ -181,12 +182,14 @@ Closed:
   that power, where it had taken the planned power and passed (found in `r13`).
 - CI (`.ci/run`) passed on clean clones of 7102a98 (77 min, beside the tops' release runs) and
   of 913835d (73 min), with only the system paths and an empty HOME (`r13`).
+- `make signoff` from a clean clone of c749f5b, uninterrupted: the four layouts, the four
+  sign-off runs (SIGNOFF PASS) and every own check of both grades, exit status 0 (`r14`).
 
 Open:
-- One uninterrupted `make signoff` from a clean checkout has not run to its end. In `r14`
-  (clean clone of c749f5b, `make -j2 signoff SIGNOFF_JOBS=7`) it built the layouts, passed all
-  four sign-off runs and `fix-1.1-own-checks`, and was stopped by the session's end inside
-  `fix-own-checks`, after its lane, reset and scan checks had passed. Allow about 6 h.
+- `make signoff` from a clean checkout has run to its end once, on c749f5b (`r14`: exit
+  status 0, 05:25 to 11:32 UTC, `make -j2 signoff SIGNOFF_JOBS=7`). Commits 3309ba0 and
+  315f2b5 came after it; run `r15-clean-signoff-08a6d83` runs it on 08a6d83, which carries
+  them. Allow about 6 h.
 - Mutants: at both partitions (`r12`) two survive, in `bf16_mul` (the high exponent's
   underflow compare) and `rsqrt_seed` (the half value's flush at exponent 1). Each turns a
   flushed zero into a subnormal of the same sign, and its only consumer (`fp32_add`,
