@@ -364,3 +364,14 @@ figures extracted ones. Each run has a record in this folder.
      - 0
      - 0 (sampled windows)
      - unchanged from r12 and r13
+   * - ``r15-clean-signoff-08a6d83``
+     - both
+     - make signoff on a clean clone of 08a6d83: layouts byte for byte those of r14, all four
+       levels SIGNOFF PASS, every own check of both grades passed, exit status 0 in 5 h 26 min;
+       the 2.1 partition's frozen check tried again, stopped as before (tool: rows)
+     - +5.2 (2.2 top), +86.6 (1.2 top)
+     - 0
+     - +8.5 (2.2 top), +4.0 (1.2 top)
+     - 0
+     - 0 (sampled windows)
+     - unchanged from r12 and r13

@@ -158,8 +158,7 @@ Not run or open
 ---------------
 
 * This ``make signoff`` ran on c749f5b. The later commits 3309ba0 (the refusal line's wording)
-  and 315f2b5 (``make bad-case-self`` makes its folder) change own checks' output and CI, and
-  run ``r15-clean-signoff-08a6d83`` runs ``make signoff`` again on their commit.
+  and 315f2b5 (``make bad-case-self`` makes its folder) change own checks' output and CI;
+  ``r15-clean-signoff-08a6d83`` ran ``make signoff`` on a clean clone that carries them.
 * The margins, mutants and bench weaknesses listed in the README are unchanged.
-* The 2.1 partition's ``tool:`` rows were not tried again in this run, which changed only the
-  own checks.
+* The 2.1 partition's ``tool:`` rows were not tried again in this run (see ``r15``).

@@ -51,6 +51,8 @@ sign-off, the own checks of 1.2, and flat IR of both grades. Run `r14-clean-sign
 built the four layouts again on a new machine, in the development tree and in a clean clone of
 c749f5b, byte for byte the same in both, and gave the same figures for every sign-off and own
 check; its `make signoff` of that clone ran to its end with exit status 0, in 6 h 06 min.
+Run `r15-clean-signoff-08a6d83` ran `make signoff` on a clean clone of 08a6d83: the same
+layouts byte for byte, the same figures, exit status 0 in 5 h 26 min.
 
 - Sign-off, partitions: SIGNOFF PASS with `--release` at `opu_partition-1ghz-fix` and
   `opu_partition-fix` (29 checks each, record 16 of 16), in `r12`.
@@ -182,14 +184,12 @@ Closed:
   that power, where it had taken the planned power and passed (found in `r13`).
 - CI (`.ci/run`) passed on clean clones of 7102a98 (77 min, beside the tops' release runs) and
   of 913835d (73 min), with only the system paths and an empty HOME (`r13`).
-- `make signoff` from a clean clone of c749f5b, uninterrupted: the four layouts, the four
-  sign-off runs (SIGNOFF PASS) and every own check of both grades, exit status 0 (`r14`).
+- `make signoff` from a clean checkout, uninterrupted: the four layouts, the four sign-off runs
+  (SIGNOFF PASS) and every own check of both grades, exit status 0, on c749f5b (`r14`, 6 h 06
+  min) and on 08a6d83 (`r15`, 5 h 26 min, `make -j2 signoff SIGNOFF_JOBS=7`). Later commits
+  change only documents.
 
 Open:
-- `make signoff` from a clean checkout has run to its end once, on c749f5b (`r14`: exit
-  status 0, 05:25 to 11:32 UTC, `make -j2 signoff SIGNOFF_JOBS=7`). Commits 3309ba0 and
-  315f2b5 came after it; run `r15-clean-signoff-08a6d83` runs it on 08a6d83, which carries
-  them. Allow about 6 h.
 - Mutants: at both partitions (`r12`) two survive, in `bf16_mul` (the high exponent's
   underflow compare) and `rsqrt_seed` (the half value's flush at exponent 1). Each turns a
   flushed zero into a subnormal of the same sign, and its only consumer (`fp32_add`,
@@ -212,6 +212,9 @@ Open:
   +10, not reached, at the fill inputs, 1.9 ps less than with the 25 ps lag) and +8.5 ps
   (2.2; aim +5.8, met).
 - No register tells 1.2 from 1.1 or 2.2 from 2.1: the head's revision field is unchanged.
+- The 2.1 partition's frozen check stops in sign-off 1.6d on a start equal to its layout, so
+  that partition stays SIGNOFF OPEN under `tool:` rows (tried again in `r15`, same stop);
+  `make metal-partition-same` stands in.
 - The earlier grades' targets stay in the tree; since 81b9343 their shared top stages
   changed, so they build their released layouts only at their tags.
 - From earlier releases: the second write-back entry was not made; spare flops stay off the
